@@ -1,0 +1,677 @@
+Alunite-PRACH specification
+===========================
+
+Alunite-PRACH detects NR short-format PRACH preambles (139-long Zadoff-Chu
+roots, 30 kHz subcarrier spacing) on four receive streams. Samples arrive on
+four AXI4-Stream inputs at 122.88 Msps, are shifted in frequency, decimated by
+16 to 256 samples per symbol, and combined coherently over the repetitions of
+a group. Sixteen correlator lanes correlate the combined samples against up to
+eight root replicas in the time domain, an energy unit accumulates the squared
+correlations non-coherently across streams and groups, and a peak unit applies
+the noise-floor rule and reports detections on a 64-bit valid/ready link.
+Configuration, thresholds and the replicas are written over AHB-Lite.
+
+The block is one flat ASAP7 layout with 22 SRAM macros, closed at 1.0 GHz at
+the SS corner (0.63 V, 100 C). This document is the reference for the RTL, the
+reference model and the testbench. Port and register tables are in the
+interface description, and the layout targets are in the floorplan section
+below.
+
+Conventions
+-----------
+
+Each clock domain is described by its rising edges. A register "loaded at edge
+t" holds its new value in cycle t, the interval from edge t to edge t+1. A
+condition "in cycle t" is evaluated on register contents of cycle t and acts at
+edge t+1. An SRAM samples its address, enables and write data at an edge and
+presents read data in the cycle that follows it.
+
+All arithmetic is two's complement. ``x >>> n`` is an arithmetic shift right,
+which rounds towards minus infinity. ``sat_w(x)`` clamps ``x`` to the range of a
+signed w-bit value, and ``usat_w(x)`` to that of an unsigned one.
+
+Parameters and derived sizes
+----------------------------
+
+``LANES`` is the only parameter of the top. It is set once from the first
+synthesis and is not overridden by the testbench.
+
+==================  ====================================  ==================
+name                value                                 at LANES = 16
+==================  ====================================  ==================
+``LANES``           12 to 16                              16
+``PASSES``          ceil(256 / LANES)                     16
+``PASS_CYCLES``     256 + LANES                           272
+==================  ====================================  ==================
+
+Clocks, resets and modes
+------------------------
+
+===========  ==========  ============  ===========  ======================
+clock        func        shift         reset        domain
+===========  ==========  ============  ===========  ======================
+core_clk     1.000 ns    10 ns         core_rst_n   combiner, correlator,
+                                                    energy, peak, report,
+                                                    all macros
+sample_clk   8.138 ns    10 ns         sample_rst_n sample input, front
+                                                    ends, FIFO write side
+hclk         2.500 ns    10 ns         hresetn      AHB-Lite and registers
+===========  ==========  ============  ===========  ======================
+
+The three clocks are asynchronous to each other. Setup uncertainty is 3% of
+each period (30, 244 and 75 ps in ``func``, 300 ps in ``shift``) and hold
+uncertainty is 8 ps at every corner.
+
+Every reset pin is active low and enters each domain that uses it through its
+own reset synchronizer: two flip-flops with asynchronous assertion and
+synchronous release, clocked by the receiving domain. The synchronized reset
+therefore asserts with the pin and releases on the second edge after the pin
+rises. In ``test_mode`` the synchronizer is bypassed and the pin drives the
+synchronized reset directly. These two flip-flops per synchronizer are the only
+flip-flops with an asynchronous reset and the only ones outside the scan
+chains. All other flip-flops have a synchronous reset or none.
+
+Nine reset synchronizers exist. Their outputs are named here by the reset and
+the receiving domain.
+
+=============  ==============  ===========================================
+name           pin, domain     resets
+=============  ==============  ===========================================
+``RS_S``       sample_rst_n,   sample logic, front ends, sample side of
+               sample_clk      every crossing
+``RS_C``       core_rst_n,     FIFO write side, sample side of the
+               sample_clk      core-running synchronizer
+``RS_H``       hresetn,        sample side of the ENABLE synchronizer
+               sample_clk
+``RC_C``       core_rst_n,     core logic, core side of every crossing
+               core_clk
+``RC_S``       sample_rst_n,   FIFO read side, abort of the occasion being
+               core_clk        combined
+``RC_H``       hresetn,        core side of the ENABLE, root-load and
+               core_clk        counter crossings
+``RH_H``       hresetn, hclk   registers and the AHB data-phase logic
+``RH_C``       core_rst_n,     h side of the root-load and counter
+               hclk            crossings, CORE_READY
+``RH_S``       sample_rst_n,   SAMPLE_READY
+               hclk
+=============  ==============  ===========================================
+
+Every crossing is reset as a whole: either of its two resets clears both of its
+halves.
+
+Modes. ``func`` has ``scan_en = 0`` and ``test_mode = 0``. ``shift`` has
+``scan_en = 1`` and ``test_mode = 1`` with every clock at 100 MHz. The test
+ports are timed in ``shift`` only, with 2.0 ns of input delay and 2.0 ns of
+output delay against the port's clock domain.
+
+Data flow
+---------
+
+Each stream has its own front end in the sample domain. The decimated samples
+cross into the core domain through one asynchronous FIFO per stream. The
+combiner adds the repetitions of a group into one of two sample-store banks.
+When a group is complete its bank is handed to the correlator, which runs it
+against every configured root. The energy unit squares each correlation and
+accumulates it into one of two energy buffers, across the streams and across
+the groups of one occasion (non-coherent accumulation, as in the
+sample-decimation thesis, section 2.9.1, and the robust-receiver paper,
+section III). When the last group of an occasion has been accumulated, the
+peak unit takes the buffer, forms each root's mean and noise floor, finds the
+peak of every cyclic-shift zone and sends the reports.
+
+Sample domain
+-------------
+
+Sample port
+~~~~~~~~~~~
+
+``smp_tready[s]`` is high exactly when ``RS_S`` is released, for all four
+streams alike. Because ``RS_S`` asserts asynchronously, ``smp_tready`` falls
+with ``sample_rst_n``. A sample of stream ``s`` is accepted at edge ``k`` when
+``smp_tvalid[s]`` and ``smp_tready[s]`` are both high in the cycle before edge
+``k``. It is processed when the sample domain is running and bit ``s`` of its
+stream mask is set, both as held in the cycle before edge ``k``. Other
+accepted samples are discarded.
+
+Sample-domain control
+~~~~~~~~~~~~~~~~~~~~~
+
+The register ENABLE is synchronized into the sample domain by two flip-flops
+(reset by ``RS_S`` or ``RS_H``), and the core's RUNNING bit by two more (reset
+by ``RS_S`` or ``RS_C``). A third flip-flop keeps the previous ENABLE sample.
+
+* A rise of the synchronized ENABLE seen while the domain is not running loads
+  FREQ and STREAMS into the domain's own copies, clears the NCO phase and sets
+  the domain's RUNNING bit, all at the same edge.
+* RUNNING is cleared at the edge after a cycle in which the synchronized
+  ENABLE and the synchronized core RUNNING are both low.
+
+The sample domain therefore keeps delivering samples until the core has
+finished its occasion.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+One 16-bit phase register ``P`` serves all four streams. It is cleared when the
+domain starts and grows by FREQ at every edge at which the domain was running
+in the previous cycle. A sample accepted at edge ``k`` is mixed with the phase
+held in cycle ``k - 1``. The phase selects entry ``i = P[15:8]`` of a table
+with ``c[i] = round(2047 cos(2 pi i / 256))`` and
+``s[i] = round(2047 sin(2 pi i / 256))``.
+
+::
+
+  yI = sat16((xI * c + xQ * s) >>> 11)
+  yQ = sat16((xQ * c - xI * s) >>> 11)
+
+This is a multiplication by ``exp(-j 2 pi i / 256)`` and moves a tone at
+``FREQ / 65536 * 122.88 MHz`` to DC.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+A third-order CIC filter decimates by 8 on I and Q separately, with 25-bit
+registers that wrap. For every processed sample ``y``::
+
+  i1 = i1 + y
+  i2 = i2 + i1
+  i3 = i3 + i2
+
+The phase counter counts processed samples modulo 8. A sample with
+``smp_tuser`` high sets it to 0 for itself, so it is phase 0 of a new
+decimation. At phase 7 the new ``i3`` feeds the combs::
+
+  c1 = i3 - i3_prev
+  c2 = c1 - c1_prev
+  c3 = c2 - c2_prev
+  cic_out = c3[24:9]
+
+where the ``_prev`` values are those of the previous phase-7 sample. The CIC
+output carries the occasion flag when its phase-0 sample had ``smp_tuser``
+high.
+
+Compensating FIR
+~~~~~~~~~~~~~~~~
+
+A 15-tap symmetric FIR decimates the CIC output by 2 and compensates the CIC
+droop in the PRACH band. The delay line ``d[0..14]`` shifts at every CIC output
+(``d[0]`` is the newest). The FIR phase toggles at every CIC output, and a
+flagged CIC output sets it to 0 for itself. At phase 1 one decimated sample is
+produced::
+
+  acc = sum_{k=0..6} h[k] * (d[k] + d[14-k]) + h[7] * d[7]
+  out = sat16(acc >>> 15)
+
+on I and Q separately, with
+
+``h = -169, 20, 916, 28, -3081, -720, 10522, 17736, 10522, -720, -3081, 28,
+916, 20, -169`` (sum 32768).
+
+The decimated sample carries the flag when either of its two CIC outputs did.
+The phase counters, integrators, combs and delay line are cleared by ``RS_S``
+only, so the filter history runs across occasions.
+
+The decimated sample whose last input sample was accepted at edge ``k`` is
+written into the FIFO at edge ``k + 20``. The front end is a fixed-latency
+pipeline and needs no stall, since decimated samples are at least 16 edges
+apart.
+
+Sample FIFO
+~~~~~~~~~~~
+
+Each stream has an asynchronous FIFO of 8 entries of 33 bits (flag, I, Q) with
+4-bit Gray pointers.
+
+* Write side (sample_clk, reset ``RS_S`` or ``RS_C``): a decimated sample is
+  written at edge ``w`` unless the FIFO is full, and the write pointer and its
+  Gray code register advance at the same edge. Full is judged against the read
+  pointer's Gray code synchronized by two flip-flops. A sample that finds the
+  FIFO full is discarded.
+* Read side (core_clk, reset ``RC_C`` or ``RC_S``): the write pointer's Gray
+  code is synchronized by two flip-flops. The FIFO is empty in a cycle in which
+  the synchronized write pointer equals the read pointer. A pop at edge ``p``
+  advances the read pointer and loads the head entry into the combiner's input
+  register at the same edge.
+
+An entry written at sample edge ``w`` is therefore seen as not empty from the
+cycle after the second core edge that follows ``w``.
+
+Core domain
+-----------
+
+Core control
+~~~~~~~~~~~~
+
+ENABLE is synchronized into the core domain by two flip-flops (reset by
+``RC_C`` or ``RC_H``), with a third for the previous sample.
+
+* A rise of the synchronized ENABLE seen while the core is not running loads
+  the core's copies of OCCASION, STREAMS, SCALE, ZONE, TH_NOISE, TH_DET and
+  DET_FLOOR, and sets the core's RUNNING bit, at the same edge.
+* RUNNING is cleared at the edge after a cycle in which the synchronized ENABLE
+  is low and the core is idle: the combiner holds no occasion, both sample-store
+  banks and both energy buffers are free, and the correlator, energy unit and
+  peak unit have no work.
+
+While ENABLE is low the core starts no new occasion, but it finishes the one
+in progress, reports it and then stops. The register copies are static while
+RUNNING is set, because the registers refuse writes until both RUNNING bits
+are seen low.
+
+FIFO pops
+~~~~~~~~~
+
+In a cycle in which the core is running, the FIFOs of all enabled streams are
+popped together when all of them are not empty. FIFOs of disabled streams, and
+all FIFOs while the core is not running, are popped whenever they are not
+empty, and their entries are discarded. A pop of the enabled set at edge ``p``
+is a sample event in cycle ``p``. The occasion flag of the event is the OR of
+the flags of the enabled streams.
+
+Combiner
+~~~~~~~~
+
+The combiner acts on sample events while the core is running. Its decisions
+are taken at edge ``p + 1`` for an event in cycle ``p``, on the resource states
+held in cycle ``p``.
+
+* Occasion start. An event with the flag set, while ENABLE is seen high and the
+  combiner holds no occasion, starts an occasion. It claims energy buffer A if
+  free, else B, and sample-store bank 0 if free, else 1. If either is
+  unavailable the occasion is dropped, and the combiner waits for the next
+  flagged event. The flagged sample is occasion sample 0.
+* Flags inside an occasion, and events outside one, are otherwise ignored.
+* Occasion sample ``i`` below CP_LEN is skipped. Sample ``i >= CP_LEN`` is
+  ``n = (i - CP_LEN) mod 256`` of repetition ``(i - CP_LEN) div 256``, and
+  repetition ``q`` belongs to group ``q div REPS``.
+* The first repetition of a group is written into word ``n`` of its bank. Each
+  later one is added to it, component by component, as ``sat16(stored + x)``.
+* The first sample of group ``g >= 1`` claims bank 0 if free, else 1. If
+  neither is free the occasion is aborted.
+* When sample 255 of the last repetition of a group has been combined (event
+  in cycle ``p``), the bank is handed to the correlator at edge ``p + 4``.
+  After the last group the combiner holds no occasion from edge ``p + 1``.
+
+An aborted or dropped occasion is counted once in the drop counters. A bank
+being filled by an aborted occasion is free again at once. Groups of an
+aborted occasion that were already handed over are still correlated. Its
+energy buffer is freed when the last of them has been accumulated, and the peak
+unit never sees it.
+
+When ``RC_S`` is asserted in a cycle in which the combiner holds an occasion,
+that occasion is aborted at the next edge.
+
+Sample-store word ``n`` of stream pair ``p`` (pair 0 is streams 0 and 1)
+holds sample ``n`` of stream ``2p+1`` in bits 63:32 and of stream ``2p`` in
+bits 31:0, with I in the upper and Q in the lower 16 bits of each half.
+
+Correlator
+~~~~~~~~~~
+
+The correlator runs one job per handed-over bank, in order of hand-over. A job
+starts at edge ``S = max(H, E)``, where ``H`` is the hand-over edge and ``E``
+the edge at which the previous job ended. A job has
+``NP = streams * ROOTS * PASSES`` passes, where ``streams`` is the number of
+enabled streams. The passes run in the order stream (enabled streams,
+ascending), root (0 to ROOTS-1), pass (0 to PASSES-1). Pass ``k`` of the job
+starts at edge ``A_k = S + k * PASS_CYCLES``, and the job ends at edge
+``S + NP * PASS_CYCLES``, when its bank is free again.
+
+Each sample is scaled to 8 bits as ``x8 = sat8(x >>> SCALE)``. Lane ``l`` of
+pass ``p`` of root ``r`` computes lag ``tau = p * LANES + l``::
+
+  C_I(tau) = sum_{n=0..255} ( xI8[n] * zI[m] + xQ8[n] * zQ[m] )
+  C_Q(tau) = sum_{n=0..255} ( xQ8[n] * zI[m] - xI8[n] * zQ[m] )
+  m = (n - tau) mod 256
+
+where ``z`` is root ``r``'s replica. The sums are held in 25-bit accumulators,
+which cannot overflow (``|C| <= 2^23``). Lanes whose lag is 256 or more (in the
+last pass when LANES does not divide 256) are masked and write nothing.
+
+The sample is registered before the broadcast, the broadcast is registered
+again in one copy for every four lanes, and each lane registers its input
+sample, its four 8x8 products and its accumulators. The replica enters lane 0
+and moves one lane per cycle, starting LANES cycles before the first sample of
+the pass, which is the pass's pre-roll. The results of pass ``k`` are in the
+lanes' holding registers from edge ``HR_k = A_k + PASS_CYCLES + 8``.
+
+Energy unit
+~~~~~~~~~~~
+
+For each lane ``l`` of pass ``k``, in lane order::
+
+  e = (C_I >>> 8)^2 + (C_Q >>> 8)^2          (unsigned, at most 2^33)
+
+The energy word at address (root, lag) of the occasion's buffer is read at
+edge ``HR_k + 3l + 1``, lands in the buffer's read register at edge
+``HR_k + 3l + 2``, and is written at edge ``HR_k + 3l + 3`` as
+``usat34(old + e)``, or as ``e`` during the first enabled stream of the
+occasion's first group. Masked lanes keep their slots but make no access. A
+pass is thus drained in ``3 * LANES`` cycles, which is well within the next
+pass. The same word is touched again only in a later pass, at least 16 passes
+later, so a port never reads a word with a write pending. The drain of a job's
+last pass ends at edge ``W = S + NP * PASS_CYCLES + 8 + 3 * LANES``.
+
+When the occasion's last job has drained, its buffer is complete at edge
+``W``.
+
+Energy buffers
+~~~~~~~~~~~~~~
+
+Each of the two buffers A and B holds 8 roots by 256 lags of 34 bits. The
+reference model keeps one 2048-word memory per buffer, address
+``{root, lag}``, with read data registered at the end of the read cycle.
+
+The RTL banks each buffer on eight fakeram7_256x34: bank = root, address =
+lag. The lag address goes to all eight banks, with chip enable on the selected
+bank only. The bank select is registered with the read and steers the eight
+outputs through three levels of 2:1 multiplexers into the buffer's read
+register at the next edge. Each buffer has its own read register, so the
+choice between the buffers adds no fourth level. Writes use the same bank
+select. The result is the same data in the same cycle as the model's single
+memory.
+
+Read-path budget at SS with 5% derate:
+
+=====================================  ========
+item                                   ps
+=====================================  ========
+access, 218 ps plus 10% (typical       252
+view) plus 5% OCV
+wire and repeaters, up to 110 um       85
+three 2:1 multiplexer levels           140
+setup                                  31
+uncertainty                            30
+clock skew                             30
+total                                  568
+=====================================  ========
+
+The banks must therefore lie within about 110 um of their read register.
+
+Peak unit
+~~~~~~~~~
+
+The peak unit takes a complete buffer at edge ``W + 1`` when it is idle, or at
+the edge after it pushes the end-of-occasion record of the previous occasion.
+It works through roots 0 to ROOTS-1. For root ``r`` starting at edge ``Q``:
+
+==========  ===============================================================
+phase       action
+==========  ===============================================================
+mean        lags 0 to 255 read at edges ``Q + tau``; ``S_tot`` is their sum
+noise       lags 0 to 255 read at edges ``Q + 264 + tau``; ``S_n`` and
+            ``N_n`` are the sum and count of lags with
+            ``e * 65536 < TH_NOISE * S_tot``
+zones       zone ``v`` reads lags ``v * ZONE_LEN + j``, ``j = 0 ..
+            ZONE_LEN-1``, at edges ``Z_v + j``, with ``Z_0 = Q + 528``
+==========  ===============================================================
+
+If ``N_n = 0``, the noise floor is the mean, and ``S_n = S_tot``,
+``N_n = 256`` are used. The zone maximum ``zmax`` is the largest energy of the
+zone, and its lag is the lowest lag holding it. The zone reports a preamble
+when::
+
+  zmax * N_n * 256 > TH_DET * S_n     and     zmax > DET_FLOOR
+
+This is the noise-floor rule of the robust-receiver paper, section III,
+equations (3) to (7): ``T_noise = TH_NOISE * m_tot`` with
+``m_tot = S_tot / 256``, ``m_n = S_n / N_n`` and
+``T_det = max(TH_DET * m_n, DET_FLOOR)``, with the strict comparison that the
+paper uses. TH_NOISE and TH_DET are unsigned with 8 fraction bits. Because both
+comparisons are made by cross-multiplication, the mean and the noise floor
+keep all their fraction bits and nothing is rounded. DET_FLOOR is at least 1,
+so a silent input (all energies zero) reports nothing.
+
+The decision for zone ``v`` is taken at edge ``C_v = Z_v + ZONE_LEN + 4``. A
+detection record is pushed into the report buffer at ``C_v``, or at the first
+later edge at which the buffer has room. The zone retires at its push edge, or
+at ``C_v`` without a detection, and zone ``v + 1`` (or the next root) starts
+at the edge after it. After the last zone of the last root, the
+end-of-occasion record is pushed at the first edge after the retirement with
+room in the report buffer. The buffer is free from that edge and the peak unit
+is idle.
+
+Report records
+~~~~~~~~~~~~~~
+
+The record formats are given in the interface description. A detection
+record carries the preamble index ``r * ZONES + v``, the timing advance (the
+peak lag minus ``v * ZONE_LEN``), the occasion number and ``zmax``. An
+end-of-occasion record carries the drop count, the occasion number and the
+number of detection records of the occasion.
+
+The occasion number counts end-of-occasion records modulo 256 from the core
+reset, and a record carries the value before its occasion's end-of-occasion
+record advances it. The drop count field holds the drops counted at edges
+before the push edge, and the count restarts from zero at the push edge.
+
+Report port
+~~~~~~~~~~~
+
+A two-entry buffer drives the report link from flip-flops. ``rpt_valid`` is
+high when the buffer holds an entry and ``rpt_data`` is its oldest entry. An
+entry leaves at edge ``e`` when ``rpt_valid`` and ``rpt_ready`` are high in
+cycle ``e - 1``. A push at edge ``e`` needs fewer than two entries in cycle
+``e - 1``. ``rpt_ready`` feeds only this buffer's registers. Reports leave in
+occasion order.
+
+Drops and resources
+~~~~~~~~~~~~~~~~~~~
+
+==================  =========================================================
+resource            owner sequence
+==================  =========================================================
+sample-store bank   free, filled by the combiner, handed over, correlated,
+                    free at the job's end
+energy buffer       free, claimed at occasion start, complete at ``W``, held
+                    by the peak unit, free at the end-of-occasion push
+==================  =========================================================
+
+An occasion is dropped when it starts without a free energy buffer or a free
+bank. It is aborted when a later group finds no free bank, or when the sample
+domain is reset while it is being combined. Either counts once in DROPPED and
+in the next end-of-occasion record.
+
+Throughput
+----------
+
+A group costs ``streams * ROOTS * PASSES * PASS_CYCLES`` core cycles:
+4 x 8 x 16 x 272 = 139,264 at 16 lanes and 4 x 8 x 22 x 268 = 188,672 at 12.
+Six repetitions last 200 us, which is 200,000 core cycles.
+
+With two sample-store banks, the third group of an occasion can start only if
+the first group's job has ended, so an occasion of three or more groups is
+admissible only if::
+
+  REPS * 33333 >= streams * ROOTS * PASSES * PASS_CYCLES
+
+Writing ENABLE = 1 with a configuration that breaks this rule returns ERROR
+and leaves ENABLE clear. Occasions of one or two groups are always admissible.
+For them, the next occasion is dropped unless its first sample arrives after
+the previous occasion's second-to-last job has ended and a buffer is free. At
+16 lanes with 4 streams and 8 roots, one-group occasions of six repetitions
+are sustained back to back, and so are two-group occasions whose flags are at
+least 2 x 139,264 + 12,000 core cycles apart.
+
+``group_cycles`` is the number of core cycles from the acceptance of the last
+sample of a one-group occasion of six repetitions, with 4 streams and 8 roots,
+to the transfer of its end-of-occasion record on the report link. It consists
+of the front-end latency (20 sample cycles), the FIFO crossing (2 to 3 core
+cycles), the combiner (4), the job (139,264 at 16 lanes), the drain (56) and
+the peak unit (about 1,100 cycles per root with 64 zones of 4 lags). The
+specification's limit is 200,000. At 12 lanes the job alone takes 188,672
+cycles and the margin falls below 2%.
+
+Crossings
+---------
+
+=================  ==========  ============================================
+from               to          scheme
+=================  ==========  ============================================
+sample_clk         core_clk    asynchronous FIFO per stream, Gray pointers
+hclk               core_clk    ENABLE synchronizer, RUNNING returned; the
+                               configuration copied on the rise
+hclk               sample_clk  ENABLE synchronizer, RUNNING returned; FREQ
+                               and STREAMS copied on the rise
+core_clk           sample_clk  core RUNNING synchronizer
+hclk               core_clk    root write, four-phase level request and
+                               acknowledge, both reset to 0
+core_clk           hclk        RUNNING bits and reset states synchronized;
+                               counters copied under a four-phase handshake
+=================  ==========  ============================================
+
+Configuration writes and ENABLE = 1 are refused unless ENABLE is 0 and both
+RUNNING bits are seen low in the hclk domain, so a short ENABLE pulse cannot
+leave the two domains with different settings, and no domain changes its
+configuration during an occasion. Synchronizers are two flip-flops in a
+wrapper, and no scan chain ends on a first synchronizer stage.
+
+Root load
+~~~~~~~~~
+
+The hclk side holds ROOT_ADDR and the 64-bit word in registers and raises a
+request level. The request is synchronized into the core by two flip-flops,
+with a third for its previous value. On a rise seen in cycle ``c``:
+
+* if the core is not running and the synchronized ENABLE is low, the word is
+  written into the replica store at edge ``c + 1``, and the acknowledge rises
+  at the same edge with the error bit clear;
+* otherwise the acknowledge rises at edge ``c + 1`` with the error bit set.
+
+The acknowledge falls at the edge after a cycle in which the synchronized
+request is low. The hclk side synchronizes the acknowledge by two flip-flops,
+completes the transfer when it sees it high, and drops the request. The error
+bit and the held word are static while the level that qualifies them is high.
+
+Replica store macro ``m`` holds roots ``4m`` to ``4m+3``. Root ``r`` word
+``w`` (0 to 63) is at address ``{r[1:0], w}`` of macro ``r[2]`` and holds
+replica samples ``4w`` to ``4w+3``, sample ``4w+i`` in bits ``16i+15:16i``
+with I in the upper byte and Q in the lower.
+
+Counters
+~~~~~~~~
+
+The core counts end-of-occasion records (OCCASIONS) and drops (DROPPED) in
+32-bit registers. The hclk side runs a continuous four-phase handshake. When
+it sees the acknowledge low with its request low it raises the request. The
+core, on a rise of the synchronized request, copies both counters into holding
+registers and raises the acknowledge. When the hclk side sees the acknowledge
+high it copies the holding registers into its readable registers and drops the
+request, and the core drops the acknowledge when it sees the request low. A
+read therefore returns a count that is a few cycles old.
+
+Resets of one domain
+--------------------
+
+=============  ============================================================
+reset          effect
+=============  ============================================================
+sample_rst_n   ``smp_tready`` falls with the pin. Front ends, sample
+               control and both halves of the FIFOs are cleared. The core
+               aborts the occasion being combined and counts it as dropped.
+               After release, the sample domain sees ENABLE rise and starts
+               again with the registers' configuration.
+core_rst_n     The core pipeline, both banks' and both buffers' states, the
+               counters and the report buffer are cleared, as are both
+               halves of the FIFOs and of the root-load and counter
+               crossings. CORE_READY reads 0. A root write in progress
+               ends with ERROR. After release the core sees ENABLE rise
+               and starts again.
+hresetn        The registers return to their defaults, which clears
+               ENABLE, and both halves of every hclk crossing are cleared.
+               The core finishes the occasion in progress and stops, and
+               then the sample domain stops.
+=============  ============================================================
+
+No reset clears a macro's contents, and no reset can cause a macro write.
+
+AHB-Lite slave
+--------------
+
+The slave samples the address phase at every edge at which ``hready`` is high:
+a transfer is taken when ``hsel`` is high and ``htrans`` is NONSEQ or SEQ. The
+address-phase registers have no reset. The system's multiplexer must drive
+``hready`` high outside this slave's data phases, as AHB-Lite requires, and
+masters keep ``htrans`` IDLE while ``hresetn`` is low.
+
+In the data phase:
+
+* While ``RH_H`` is asserted, ``hreadyout`` is low. A transfer taken in the
+  first cycles after ``hresetn`` rises therefore waits until the registers are
+  out of reset, and then proceeds as below.
+* A read of a mapped register completes with no wait state. ``hrdata`` shows
+  the register in the data phase.
+* A write has one wait state. The write data is checked and, if accepted,
+  written at the end of the first cycle. The transfer completes OKAY in the
+  second cycle.
+* An ERROR response takes two cycles, ``hreadyout`` low and then high, with
+  ``hresp`` high in both. A refused write leaves every register unchanged.
+* A write to ROOT_DATA_HI waits (``hreadyout`` low) until the acknowledge of
+  the previous root write is seen low, raises the request, waits until the
+  acknowledge is seen high, and completes OKAY or ERROR as the core's error
+  bit says. If ``RH_C`` is asserted at any point of this, the request falls and
+  the transfer ends with ERROR.
+* Unmapped addresses, transfers of other than 32 bits, and writes to read-only
+  registers end with ERROR.
+
+Write checks:
+
+=====================  =====================================================
+register               refused (ERROR) when
+=====================  =====================================================
+CTRL, ENABLE = 1       ENABLE is 0 and any RUNNING bit is seen high, or the
+                       configuration is not admissible
+CTRL, ENABLE = 0       never
+configuration          ENABLE is 1 or any RUNNING bit is seen high
+registers
+DET_FLOOR              as configuration registers, or the value is 0
+ROOT_DATA_HI           the core is in reset, or the core refuses (running,
+                       or ENABLE seen high)
+=====================  =====================================================
+
+The configuration is admissible when REPS is 1 to 6, GROUPS is at least 1,
+ROOTS is 1 to 8, STREAMS is not 0, SCALE is at most 8, ZONE_LEN is 4 to 256,
+ZONES is at least 1, ``ZONES * ZONE_LEN <= 256``, and the three-group rule of
+the throughput section holds.
+
+Scan and clock gating
+---------------------
+
+Full mux-D scan with 16 chains, each in one clock domain, with lengths within
+10% of each other. In test mode the raw reset pins drive the synchronized
+resets. Clock gates are ICG cells behind a wrapper, one for each lane, one for
+each front-end stream, and one each for the energy and peak units. Each
+gate's enable includes its domain's reset, so that synchronous resets reach
+the gated registers, and its test enable is ``scan_en``. Gating never changes
+what the block computes.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized area: standard cells, taps and
+macros over the core area at 53% utilization, with an aspect ratio of about
+3:2. The macros take 10,214 um2 (6 x 702.2 and 16 x 375.1).
+
+From west to east:
+
+1. The four front ends and FIFO write sides, beside the sample pins on the
+   west edge.
+2. The six fakeram_256x64 in two columns of three, pins facing east, with a
+   10 um channel between the columns for the combiner. The west column holds
+   sample bank 0 and replica store 0, the east column sample bank 1 and
+   replica store 1.
+3. The correlator lanes as a two-column snake in lane order, so that every
+   replica shift goes to a neighbour, with the broadcast registers at the
+   centre.
+4. The energy buffers: buffer A as a row of 8 banks at the top, buffer B as a
+   row at the bottom, each as four facing pairs with an 8 um channel per pair
+   for the first multiplexer level. The second and third levels, the read
+   registers, the energy unit and the peak unit lie in the band between the
+   rows, and the report pins are on the east edge at the height of that band.
+5. A 20 x 20 um keep-out at the north-east corner for the die's process
+   monitor, with no cell and no wire below M8. The AHB registers and their
+   crossings lie in the strip above buffer A, under their north-edge pins.
+
+Signals route on M1 to M7. M8 and M9 carry power, and the M9 straps are the
+block's supply pins. Static IR drop stays within 3% per rail with 3 mW per
+256x64 and 2 mW per 256x34 added at 1 GHz.

@@ -1,0 +1,25 @@
+module prach_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic stage1;
+  logic stage2;
+
+  // asynchronous assertion, release on the second edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // the pin drives the reset directly in test mode
+  assign rst = test_mode ? !rst_n : !stage2;
+
+endmodule
