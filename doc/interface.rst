@@ -154,7 +154,8 @@ transfer                       wait states  response
 =============================  ===========  ================================
 read, mapped                   0            OKAY
 write, accepted                1            OKAY
-write, refused                 1            ERROR (2 cycles)
+write, refused                 1            ERROR (2 cycles after the
+                                            wait state)
 ROOT_DATA_HI write             until the    OKAY or ERROR
                                core answers
 unmapped, not 32-bit, write    0            ERROR (2 cycles)

@@ -177,6 +177,9 @@ registers that wrap. For every processed sample ``y``::
   i2 = i2 + i1
   i3 = i3 + i2
 
+in this order, each stage adding the new value of the stage before it. The
+combs below likewise use the new ``c1`` and ``c2``.
+
 The phase counter counts processed samples modulo 8. A sample with
 ``smp_tuser`` high sets it to 0 for itself, so it is phase 0 of a new
 decimation. At phase 7 the new ``i3`` feeds the combs::
@@ -596,23 +599,32 @@ masters keep ``htrans`` IDLE while ``hresetn`` is low.
 
 In the data phase:
 
-* While ``RH_H`` is asserted, ``hreadyout`` is low. A transfer taken in the
-  first cycles after ``hresetn`` rises therefore waits until the registers are
-  out of reset, and then proceeds as below.
+* While ``RH_H`` is asserted, ``hreadyout`` is low in a data phase. A
+  transfer taken in the first cycles after ``hresetn`` rises therefore waits
+  until the registers are out of reset, and then proceeds as below. Outside a
+  data phase ``hreadyout`` is high and ``hresp`` is low.
 * A read of a mapped register completes with no wait state. ``hrdata`` shows
-  the register in the data phase.
-* A write has one wait state. The write data is checked and, if accepted,
-  written at the end of the first cycle. The transfer completes OKAY in the
-  second cycle.
+  the register in the data phase and is undefined in other cycles.
+* A write has one wait state, with ``hreadyout`` and ``hresp`` low. The write
+  data is checked in that cycle and, if accepted, written at its end, and the
+  transfer completes OKAY in the second cycle. A refused write changes no
+  register and continues with an ERROR response, so it takes three cycles.
+  No output depends on ``hwdata`` in the same cycle.
 * An ERROR response takes two cycles, ``hreadyout`` low and then high, with
-  ``hresp`` high in both. A refused write leaves every register unchanged.
-* A write to ROOT_DATA_HI waits (``hreadyout`` low) until the acknowledge of
-  the previous root write is seen low, raises the request, waits until the
-  acknowledge is seen high, and completes OKAY or ERROR as the core's error
-  bit says. If ``RH_C`` is asserted at any point of this, the request falls and
-  the transfer ends with ERROR.
-* Unmapped addresses, transfers of other than 32 bits, and writes to read-only
-  registers end with ERROR.
+  ``hresp`` high in both.
+* A write to ROOT_DATA_HI starts the ERROR response in its first cycle if
+  ``RH_C`` is asserted then. Otherwise the slave waits, with
+  ``hreadyout`` low, until the acknowledge of the previous root write is seen
+  low in a cycle, raises the request at the end of that cycle (which may be
+  the first one), waits until the acknowledge is seen high in a cycle, and in
+  that cycle completes OKAY or starts the ERROR response, as the core's error
+  bit says, and drops the request at its end. If ``RH_C`` is asserted in any
+  cycle of this, the request falls at its end and the ERROR response starts in
+  that cycle. ROOT_DATA_HI takes the new value only when the transfer
+  completes OKAY.
+* Unmapped addresses (including addresses that are not a multiple of 4 and
+  addresses above 0x03C), transfers of other than 32 bits, and writes to
+  read-only registers end with ERROR, with no wait state before it.
 
 Write checks:
 
@@ -631,7 +643,8 @@ ROOT_DATA_HI           the core is in reset, or the core refuses (running,
 
 The configuration is admissible when REPS is 1 to 6, GROUPS is at least 1,
 ROOTS is 1 to 8, STREAMS is not 0, SCALE is at most 8, ZONE_LEN is 4 to 256,
-ZONES is at least 1, ``ZONES * ZONE_LEN <= 256``, and the three-group rule of
+ZONES is at least 1, ``ZONES * ZONE_LEN <= 256``, ``ROOTS * ZONES <= 64``
+(so that the preamble index fits in 6 bits), and the three-group rule of
 the throughput section holds.
 
 Scan and clock gating

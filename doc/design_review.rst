@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed once before any design work, by reviewers who had no
+part in it and who were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show with
+a failing case. Each finding below gives that case, the fix now in the
+specification, and the test or run that covers it. Bench runs are named as
+``+test=NAME`` of the top-level testbench. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Twelve repetitions in groups of four at 4 streams, 8 roots and 16
+       lanes: the third group finds both sample-store banks busy, so every
+       such occasion is dropped.
+     - Admissible rule for three or more groups,
+       ``REPS x 33,333 >= streams x ROOTS x PASSES x PASS_CYCLES``. ENABLE = 1
+       with another configuration returns ERROR. The least occasion spacing
+       for one or two groups is stated.
+     - ``refused_config`` (three groups of four end with ERROR and no
+       report, two groups of six are sustained)
+   * - R2
+     - high
+     - All-zero input: ``m_tot = 0``, ``T_noise = 0``, no lag below it,
+       ``m_n = 0``, ``T_det = 0``, and a comparison "at least" makes all 64
+       zones report.
+     - Strict comparison as in the robust-receiver paper, section III.
+       ``T_det = max(TH_DET x m_n, DET_FLOOR)`` with DET_FLOOR of at least
+       1. Cross-multiplied comparisons keep every fraction bit of ``m_n``.
+     - ``silence`` (all-zero and +-1 LSB noise give only the end-of-occasion
+       record) and ``multi_preamble`` (a noise-free preamble gives exactly
+       one report)
+   * - R3
+     - high
+     - ENABLE 1 to 0, a frequency write, then 0 to 1 at 400 MHz: the 5 ns low
+       pulse is missed by the 8.138 ns sample domain about 39% of the time,
+       so the two domains run different settings. The same sequence
+       mid-occasion copies new thresholds into the core halfway through.
+     - Four-phase ENABLE with a RUNNING bit returned from each domain.
+       Configuration writes and ENABLE = 1 return ERROR unless ENABLE is 0
+       and both RUNNING bits are seen low. A domain copies its configuration
+       only on a rise seen while idle.
+     - ``enable_toggle`` (clear, write, set back to back at several
+       sample-clock phases and once mid-occasion, against the model)
+   * - R4
+     - high
+     - Sample reset alone with both FIFO pointers at 6: the write pointer
+       returns to 0, the core sees 10 entries and reads stale words. A fabric
+       reset after an odd number of root writes makes a toggle handshake
+       write zeros into root 0.
+     - Both halves of every crossing are reset together, each reset being
+       synchronized into its partner domains. The core aborts and counts the
+       occasion on a sample reset. The root load uses a four-phase level
+       handshake reset to 0 that acts only on a rising request.
+     - ``reset_sample``, ``reset_core``, ``reset_fabric`` (each reset alone
+       in mid-traffic, then a known-root correlation showing the replica
+       intact); crossings and netlist simulation at sign-off
+   * - R5
+     - high
+     - The kit's fakeram models store ``wd_in | mem``: energy 5, then a write
+       of 8, reads back 13, so every accumulation is wrong in simulation.
+     - Project models of both cells under the kit's names (overwrite, old
+       data during a write, X when chip enable is low), named in the
+       sign-off configuration. The kit's models are never compiled.
+     - the workload on RTL and on both netlists; the energy accumulation of
+       every run depends on overwrite
+   * - R6
+     - medium
+     - Sample, broadcast, 8x8 product, reduction and 25-bit accumulation in
+       one cycle take about 1,145 ps at SS, and SLVT closes it only past the
+       28% cap.
+     - Registered scaled sample, a broadcast copy per four lanes, lane input
+       and product registers, with the latency in the specification and the
+       model.
+     - placed timing at SS through one lane, and the Vt share from the cell
+       report (runs table)
+   * - R7
+     - medium
+     - A NONSEQ write in the first hclk cycle after ``hresetn`` rises
+       completes OKAY while the registers are still in reset.
+       ``sample_rst_n`` falling between edges leaves ``smp_tready`` high at
+       the next edge.
+     - ``hreadyout`` is low in the data phase of a transfer taken while the
+       synchronized reset is asserted. ``smp_tready`` comes from the
+       asynchronously asserted reset synchronizer.
+     - ``reset_fabric`` and ``reset_sample`` (an access in the first cycle
+       after each reset; the sample reset asserted between edges with
+       ``smp_tvalid`` high)
+   * - R8
+     - medium
+     - ``rpt_ready`` low for 1 ms: three dropped occasions each need a record,
+       but the report path holds only three words, so records are lost or
+       overtake earlier reports.
+     - A saturating count of dropped occasions is carried in the next
+       end-of-occasion record. Reports leave in occasion order. DROPPED keeps
+       the full count.
+     - ``backpressure`` (held across several occasions, every occasion
+       accounted for in order) and ``overrun``
+   * - R9
+     - medium
+     - A bench that starts core_clk and hclk together has coincident edges
+       every 5 ns, and a model exact only after the crossing cannot be
+       compared at the ports.
+     - Clock offsets so that no two rising edges coincide. The model
+       reproduces each synchronizer edge by edge.
+     - ``sample_phase`` (sample clock stepped against core_clk); netlist
+       simulation at sign-off
+   * - R10
+     - medium
+     - Energy rows of four facing pairs with 10 um channels are 111.44 um in
+       a 111 um region, and buffer A snapped to the row grid touches the
+       keep-out.
+     - 8 um channels, halos, buffer A placed from a row boundary below the
+       keep-out.
+     - the floorplan stage's macro placement and the CI floorplan check
+   * - R11
+     - medium
+     - At the plan's average cell area the lane and front-end strips start
+       near 60% while the east region is at 10%.
+     - The AHB registers moved above buffer A. Every region sized from its
+       synthesized area.
+     - per-region density after the first global placement (runs records)
+   * - R12
+     - low
+     - A 12 um M5 strap pitch misses the 6 um rows in some macro channels,
+       which then have no supply.
+     - One M5 VDD and VSS pair in every macro channel, found from the placed
+       macros.
+     - the power-grid stage's check and the CI unconnected-supply check
+
+The reviewers also recomputed and found correct the macro areas (10,214 um2),
+the pass counts, the accumulator width, the energy read-add-write schedule,
+the store organisation, the energy read path at about 570 ps of 1000, the port
+budgets, the pin counts per edge, the uncertainty figures and the choice of
+synchronous resets with non-scan reset synchronizers. At 12 lanes
+``group_cycles`` is about 197,000 of 200,000, which leaves under 2% of margin.
