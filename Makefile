@@ -1,0 +1,102 @@
+include tools/tools.mk
+
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+KIT := build/kit
+SYNTH := build/synth
+LAYOUT := build/layout
+STAMPS := build/stamps
+
+DESIGN_MEMORIES := fakeram_256x64 fakeram7_256x34
+
+export PLATFORM_DIR THREADS
+export MEMORIES := $(KIT)/memories.tcl
+export NETLIST := $(SYNTH)/prach.v
+export LAYOUT_DIR := $(LAYOUT)
+
+.DEFAULT_GOAL := ci-flow
+
+.PHONY: setup synth floorplan pdn global_place detail_place picture picture-runs check-floorplan ci-flow ci
+
+# stages by content
+# A stage runs again only when the md5 of its inputs and script differs
+# from its stamp, or its checkpoint is gone. Dates play no part, so a
+# touched file redoes nothing. Arguments: name, checkpoint, inputs, command.
+define stage
+	@mkdir -p $(STAMPS) $(dir $(2))
+	@sums=$$(md5sum $(sort $(3))) || exit 1; \
+	sum=$$(echo "$$sums" | md5sum | cut -c1-32); \
+	if [ -f $(2) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1).md5 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1).md5; \
+	  echo "$(1): running, log in $(dir $(2))$(1).log"; \
+	  start=$$(date +%s); \
+	  ( $(4) ) > $(dir $(2))$(1).log 2>&1 || { tail -n 30 $(dir $(2))$(1).log; echo "$(1): failed"; exit 1; }; \
+	  echo "$$sum" > $(STAMPS)/$(1).md5; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds" >> $(STAMPS)/times; \
+	  echo "$(1): done in $$seconds s"; \
+	fi
+endef
+
+SETUP_COMMAND = $(PYTHON) scripts/kit_memories.py --platform $(PLATFORM_DIR) --output $(KIT)/memories.mk $(DESIGN_MEMORIES)
+setup:
+	$(call stage,setup,$(MEMORIES),scripts/kit_memories.py,$(SETUP_COMMAND))
+
+synth: setup
+	$(call stage,synth,$(NETLIST),$(SYNTH_INPUTS) $(MEMORIES),$(SYNTH_COMMAND))
+
+FLOORPLAN_INPUTS = $(NETLIST) $(MEMORIES) flow/floorplan.tcl flow/libraries.tcl $(wildcard flow/scan_replace.tcl)
+floorplan: synth
+	$(call stage,floorplan,$(LAYOUT)/floorplan.odb,$(FLOORPLAN_INPUTS),$(PNR) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(LAYOUT)/pdn.odb,$(LAYOUT)/floorplan.odb flow/pdn.tcl,$(PNR) flow/pdn.tcl)
+
+TIMING_INPUTS = flow/libraries.tcl flow/constraints.tcl $(wildcard constraints/*.sdc) $(MEMORIES)
+GLOBAL_PLACE_INPUTS = $(LAYOUT)/pdn.odb flow/global_place.tcl $(TIMING_INPUTS) $(wildcard flow/scan_stitch.tcl)
+global_place: pdn
+	$(call stage,global_place,$(LAYOUT)/global_place.odb,$(GLOBAL_PLACE_INPUTS),$(PNR) flow/global_place.tcl)
+
+DETAIL_PLACE_INPUTS = $(LAYOUT)/global_place.odb flow/detail_place.tcl $(TIMING_INPUTS)
+detail_place: global_place
+	$(call stage,detail_place,$(LAYOUT)/placed.odb,$(DETAIL_PLACE_INPUTS),$(PNR) flow/detail_place.tcl)
+
+# layout picture
+# The router draws no picture, so the open tool's viewer renders the
+# placed DEF off screen.
+PICTURE_COMMAND = PICTURE_DEF=$(LAYOUT)/placed.def PICTURE=$(LAYOUT)/placed.png \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
+picture: detail_place
+	$(call stage,picture,$(LAYOUT)/placed.png,$(LAYOUT)/placed.def flow/picture.tcl,$(PICTURE_COMMAND))
+
+picture-runs: picture
+	cp $(LAYOUT)/placed.png runs/prach_placed.png
+
+# floorplan check
+# The check first refuses a copy of the placed DEF with one cell moved into
+# the keep-out, and then runs on the placed DEF itself. A known miss can be
+# given as CHECK_ARGS = --open "CHECK:REASON", and is then printed as open.
+CHECK_DEF ?= $(LAYOUT)/global_place.def
+CHECK_ARGS ?= --open "scan-balance:listed in signoff/pending, the fabric domain has too few flip-flops for a chain of equal length"
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(DESIGN_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+CHECK = $(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT)/floorplan.def --lef $(CHECK_LEFS) $(CHECK_ARGS)
+
+check-floorplan: global_place
+	$(CHECK) --placed $(CHECK_DEF) --plant-keepout $(LAYOUT)/keepout_fault.def
+	@if $(CHECK) --placed $(LAYOUT)/keepout_fault.def > $(LAYOUT)/keepout_fault.log; then \
+	  cat $(LAYOUT)/keepout_fault.log; echo "check-floorplan: a cell in the keep-out passed"; exit 1; \
+	fi
+	@grep "^FAIL keep-out" $(LAYOUT)/keepout_fault.log
+	@echo "check-floorplan: the planted keep-out fault was refused"
+	$(CHECK) --placed $(CHECK_DEF)
+
+ci-flow: global_place check-floorplan
+
+ci: ci-flow
