@@ -123,7 +123,7 @@ address  name          access  reset      fields
 0x00C    STREAMS       RW      0xF        3:0 stream mask
 0x010    FREQ          RW      0          15:0 NCO frequency word
 0x014    SCALE         RW      0          3:0 sample shift (0 to 8)
-0x018    ZONE          RW      0x00400004 8:0 ZONE_LEN (4 to 256), 22:16 ZONES
+0x018    ZONE          RW      0x00080020 8:0 ZONE_LEN (4 to 256), 22:16 ZONES
                                           (1 to 64)
 0x01C    TH_NOISE      RW      0x0200     15:0 noise factor, 8 fraction bits
 0x020    TH_DET        RW      0x0A00     15:0 detection factor, 8 fraction bits

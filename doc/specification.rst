@@ -264,12 +264,27 @@ are seen low.
 FIFO pops
 ~~~~~~~~~
 
-In a cycle in which the core is running, the FIFOs of all enabled streams are
-popped together when all of them are not empty. FIFOs of disabled streams, and
-all FIFOs while the core is not running, are popped whenever they are not
-empty, and their entries are discarded. A pop of the enabled set at edge ``p``
-is a sample event in cycle ``p``. The occasion flag of the event is the OR of
-the flags of the enabled streams.
+The core aligns the enabled streams on the occasion flag. In a cycle in which
+the core is running:
+
+* If the combiner holds an occasion, the FIFOs of all enabled streams are
+  popped together when all of them are not empty.
+* If the combiner holds no occasion and has no sample event in that cycle,
+  the FIFO of an enabled stream whose head entry carries no flag is popped
+  alone and the entry is discarded. When the head entries of all enabled
+  streams carry the flag, the enabled FIFOs are popped together.
+* If the combiner holds no occasion but has a sample event in that cycle, no
+  enabled FIFO is popped.
+
+FIFOs of disabled streams, and all FIFOs while the core is not running, are
+popped whenever they are not empty, and their entries are discarded. A pop of
+the enabled set at edge ``p`` is a sample event in cycle ``p``. The occasion
+flag of the event is the OR of the flags of the enabled streams.
+
+A stream that was enabled at a later start than the others decimates at a
+different phase until the first flag, so its FIFO can be one entry behind
+or ahead of the others. Discarding unflagged entries between occasions keeps
+such a stream from pairing a stale sample with the flagged one.
 
 Combiner
 ~~~~~~~~
@@ -501,7 +516,8 @@ sample of a one-group occasion of six repetitions, with 4 streams and 8 roots,
 to the transfer of its end-of-occasion record on the report link. It consists
 of the front-end latency (20 sample cycles), the FIFO crossing (2 to 3 core
 cycles), the combiner (4), the job (139,264 at 16 lanes), the drain (56) and
-the peak unit (about 1,100 cycles per root with 64 zones of 4 lags). The
+the peak unit (``528 + ZONES * (ZONE_LEN + 5)`` cycles per root without
+back-pressure, 824 with the default 8 zones of 32 lags). The
 specification's limit is 200,000. At 12 lanes the job alone takes 188,672
 cycles and the margin falls below 2%.
 

@@ -39,6 +39,9 @@ module prach_combiner (
 );
 
   logic         pop_set;
+  logic         between;
+  logic [3:0]   head_flagged;
+  logic [3:0]   head_unflagged;
   logic         event_valid;
   logic         event_flag;
   logic [127:0] sample;
@@ -85,11 +88,23 @@ module prach_combiner (
   logic [127:0]       stored;
 
   // fifo pops
-  assign pop_set = running & ((fifo_empty & streams) == 4'b0000);
+  // between occasions an enabled stream drops unflagged entries alone, and the
+  // set pops only on flags in every enabled stream, so a stream enabled at a
+  // later start cannot pair a stale sample with the flagged one
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      head_flagged[s] = !fifo_empty[s] & fifo_data[s][32];
+      head_unflagged[s] = !fifo_empty[s] & !fifo_data[s][32];
+    end
+  end
+
+  assign between = running & !occupied & !event_valid;
+  assign pop_set = running & (occupied ? ((fifo_empty & streams) == 4'b0000)
+                                       : (between & ((~head_flagged & streams) == 4'b0000)));
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      fifo_pop[s] = (running & streams[s]) ? pop_set : !fifo_empty[s];
+      fifo_pop[s] = (running & streams[s]) ? (pop_set | (between & head_unflagged[s])) : !fifo_empty[s];
     end
   end
 

@@ -306,8 +306,8 @@ module prach_registers #(
       cfg_streams <= 4'hf;
       cfg_freq <= 16'd0;
       cfg_scale <= 4'd0;
-      cfg_zone_len <= 9'd4;
-      cfg_zones <= 7'd64;
+      cfg_zone_len <= 9'd32;
+      cfg_zones <= 7'd8;
       cfg_th_noise <= 16'h0200;
       cfg_th_det <= 16'h0a00;
       cfg_det_floor <= 32'd1;
