@@ -85,7 +85,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=group_sizes",
+      "+test=refused_config",
+      "+test=silence",
+      "+test=multi_preamble",
+      "+test=enable_toggle",
+      "+test=reset_sample",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=backpressure",
+      "+test=overrun",
+      "+test=sample_phase"
     ]
   },
   "spec": "doc/specification.rst",
