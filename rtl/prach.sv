@@ -1,5 +1,5 @@
 module prach #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
