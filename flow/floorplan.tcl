@@ -19,14 +19,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core holds cells, taps and macros at 53%. The first synthesis of the
-# whole RTL gave 9123 um2 of cells with the scan flops swapped in, the taps
-# of this floorplan take 219 um2 and the macros 10214 um2, so the core is
-# 19556 / 0.53 = 36898 um2, or 235.3 x 156.8 um at 3:2. Rounded to 4360
-# sites and 581 rows it holds them at 52.95%.
+# The core holds cells, taps and macros at 53%. The synthesis at 12 lanes
+# gives 8661 um2 of cells and taps with the scan flops swapped in, and the
+# macros take 10214 um2, so the core is 18876 / 0.53 = 35615 um2, or
+# 231.1 x 154.1 um at 3:2. Rounded to 4280 sites and 571 rows it holds them
+# at 53.0%.
 set margin 2.16
-set core_width 235.44
-set core_height 156.87
+set core_width 231.12
+set core_height 154.17
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
