@@ -99,4 +99,17 @@ check-floorplan: global_place
 
 ci-flow: global_place check-floorplan
 
-ci: ci-flow
+# continuous integration
+# The function checks need only the sources. The flow then runs through
+# global placement, the netlist of that stage is proved equal to the RTL,
+# and the early sign-off judges constraints and taps on the placed DEF.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_FUNCTION = lock,design,bench,mutants
+
+ci:
+	$(SIGNOFF) run signoff/prach.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(SIGNOFF) run signoff/prach.toml --early $(LAYOUT)/global_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+	@echo "ci: 4 passed, 0 failed"
