@@ -1,0 +1,59 @@
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+CELL_LIBS_SS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+LIBS_SS = $(CELL_LIBS_SS) $$(sed -n 's/^MEMORY_LIBS_SS = //p' $(MEMORIES:.tcl=.mk))
+
+# synthesis
+# the script reads PLATFORM_DIR, MEMORIES and NETLIST from the environment
+# and writes the netlist, its stages and reports beside NETLIST. A netlist
+# that holds the withdrawn memory, or more SLVT cells than the limit, fails
+# the step. The cell counts by unit go to units.txt.
+SYNTH_THREADS = 8
+SYNTH_SDC = constraints/prach_func.sdc
+SYNTH_SLVT_LIMIT = 28
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/prach_common.sdc \
+  scripts/check_withdrawn.sh scripts/cell_counts.py
+SYNTH_COMMAND = THREADS=$(SYNTH_THREADS) SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl && \
+  scripts/check_withdrawn.sh $(NETLIST) && \
+  python3 scripts/cell_counts.py $(NETLIST) --slvt-limit $(SYNTH_SLVT_LIMIT) \
+    $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $(dir $(NETLIST))units.txt
+
+# place and route
+# a layout script runs as $(PNR) SCRIPT.tcl.
+PNR_THREADS = $(THREADS)
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# simulation
+# a testbench compiles and runs as $(SIM) -f FILES.f --top tb --seed N.
+SIM = poppy sim
+
+# equivalence
+# the netlist of the last stage is proved against the RTL. eqcheck refuses
+# inputs in its working folder and paths through a link, so it runs in the
+# real folder behind build/eqcheck, with its inputs one folder below. Only
+# exit 0 passes.
+EQCHECK_THREADS = 8
+EQCHECK_BUDGET_S = 3600
+EQCHECK_NETLIST = build/layout/global_place.v
+EQCHECK_DIR = build/eqcheck
+
+.PHONY: eqcheck
+eqcheck: global_place
+	@rm -rf $(EQCHECK_DIR)
+	@mkdir -p $(EQCHECK_DIR)/reference $(EQCHECK_DIR)/netlist
+	@echo "eqcheck: reference from the RTL, log in $(EQCHECK_DIR)/reference.log"
+	@libs="$(LIBS_SS)"; \
+	gatesyn ref --top prach --threads $(EQCHECK_THREADS) $$(printf -- '--lib %s ' $$libs) \
+	  --remove-port scan_out --findings $(EQCHECK_DIR)/reference/findings.txt \
+	  -o $(EQCHECK_DIR)/reference/prach.v $(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 && \
+	sed -e "s|@LIBS@|$$(printf "'%s', " $$libs | sed 's/, $$//')|" \
+	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" \
+	  tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	@python3 scripts/netlist_without_port.py --top prach --port scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/netlist/prach.v
+	@cp -r $(dir $(NETLIST))stages $(EQCHECK_DIR)/stages
+	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL, log in $(EQCHECK_DIR)/run.log"
+	@cd $$(realpath $(EQCHECK_DIR)) && start=$$(date +%s); \
+	eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	grep "Verdict" run.log | tail -n 1 | sed 's/^.*Verdict/eqcheck: verdict/'; \
+	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
