@@ -172,8 +172,11 @@ set pair_channel 8.0
 set pair_width [expr {2 * $narrow_width + $pair_channel}]
 set ahb_strip 10.8
 set south_strip 2.16
+# Neighbouring pairs keep a halo apart, since banks that abut put their M4
+# pin and obstruction edges closer than the M4 spacing rule.
+set pair_gap $halo
 set buffer_right [expr {$keepout_left - $halo - 0.5}]
-set buffer_left [expr {$buffer_right - 4 * $pair_width - 0.5}]
+set buffer_left [expr {$buffer_right - 4 * $pair_width - 3 * $pair_gap - 0.5}]
 set buffer_a_y [expr {$core_top - $ahb_strip - $macro_height}]
 set buffer_b_y [expr {$core_bottom + $south_strip}]
 foreach banks [list $buffer_a $buffer_b] y [list $buffer_a_y $buffer_b_y] {
@@ -181,6 +184,7 @@ foreach banks [list $buffer_a $buffer_b] y [list $buffer_a_y $buffer_b_y] {
   for {set pair 0} {$pair < 4} {incr pair} {
     set x [place [dict get $banks [expr {2 * $pair}]] $x $y MY]
     set x [place [dict get $banks [expr {2 * $pair + 1}]] [expr {$x + $pair_channel}] $y R0]
+    set x [expr {$x + $pair_gap}]
   }
 }
 

@@ -1,0 +1,105 @@
+Integration notes
+=================
+
+Alunite-PRACH is delivered as one hard block, ``prach``, for the uplink
+accelerator, which places four of them. Each instance serves four receive
+streams. This page lists what the surrounding design must provide and what it
+receives.
+
+Views
+-----
+
+``make views`` builds the hand-off views from a clean checkout into
+``build/views/``.
+
+==================  ==========================================================
+view                content
+==================  ==========================================================
+``prach.gds``       the block's layout with the kit cells merged
+``prach.lef``       abstract with pins on M2 to M7 and supply pins on M9
+``prach_*.lib``     timing views for the slow, typical and fast corners, each
+                    written with only its own corner loaded
+``prach.v``         final netlist
+``prach_*.spef``    parasitics for each corner
+``prach_*.sdc``     constraints of the ``func`` and ``shift`` modes
+``macros.txt``      instance, master, location and orientation of the 22
+                    macros
+==================  ==========================================================
+
+The SRAM macros are the kit's fakeram_256x64 and fakeram7_256x34 cells. Their
+Liberty is typical only, so figures that depend on them are estimates. No
+instance of the withdrawn fakeram7_2048x39 is in any netlist of the block.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other and to every other clock of
+the accelerator. Each reset may be asserted asynchronously at any time and
+must be released with its clock running for at least two cycles before the
+first transfer is expected to complete. A reset of one domain alone is
+allowed during traffic, and its effects are listed in the specification's
+section on resets of one domain.
+
+============  ==========  ===============================================
+clock         period      source
+============  ==========  ===============================================
+core_clk      1.000 ns    core clock generator
+sample_clk    8.138 ns    front end of the receive streams
+hclk          2.500 ns    fabric clock of the AHB-Lite interconnect
+============  ==========  ===============================================
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers. The
+block's insertion delay is given in its timing views, so the top-level clock
+tree must balance it against the registers on the other side of each
+interface.
+
+=============  ==========  ======  =======  ==========================
+interface      clock       in      out      edge
+=============  ==========  ======  =======  ==========================
+samples        sample_clk  4.0 ns  4.0 ns   west
+AHB-Lite       hclk        1.1 ns  1.1 ns   north
+report link    core_clk    0.45 ns 0.45 ns  east
+test           any, shift  2.0 ns  2.0 ns   south
+=============  ==========  ======  =======  ==========================
+
+AHB-Lite
+--------
+
+The block is an AHB-Lite slave with a 12-bit address. The system's
+multiplexer must drive ``hready`` from this slave's ``hreadyout`` only in this
+slave's data phases and high otherwise, and masters keep ``htrans`` IDLE while
+``hresetn`` is low. Writes have one wait state, and a write to ROOT_DATA_HI
+waits until the core has written the replica store. The register map is in
+the interface description.
+
+Report link
+-----------
+
+The link is a 64-bit valid/ready interface in the core clock domain with
+registered outputs and a registered ready. The scheduler may hold
+``rpt_ready`` low for any time. Reports are never lost while it does, and the
+occasions that cannot be processed in that time are dropped and counted in
+the next end-of-occasion record.
+
+Test
+----
+
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` shifts the 16
+scan chains, each in one clock domain. ``scan_in[i]`` and ``scan_out[i]`` are
+the ends of chain ``i``. The chains hold mux-D scan flip-flops whose outputs
+are inverted, so a chain inverts data an odd or even number of times as its
+length says. Shift runs at 100 MHz on every clock.
+
+Floorplan and power
+-------------------
+
+The block is a rectangle of about 3:2 with its pins on the edges named above.
+A 20 x 20 um area at the north-east corner is kept free of cells and of wires
+below M8, for the die's process monitor. Signals use M1 to M7. The M8 and M9
+straps carry VDD and VSS, and the M9 straps are the block's supply pins, which
+the top must connect to its own grid along their whole length. The block's
+own static IR drop is given in the run records, and the top's share of the 3%
+limit must leave room for it.
