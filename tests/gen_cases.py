@@ -78,6 +78,8 @@ class Wave:
     noise_rms: float = 0.0
     lsb_noise: bool = False
     zero: bool = False
+    dc: bool = False
+    square: tuple = ()
     blocks: int = 1
     freq: int = 0
     seed: int = 1
@@ -99,6 +101,7 @@ class Config:
     th_det: int = 0x0A00
     det_floor: int = 1000
     freq: int = 0
+    replica: int = None
     expect: dict = field(default_factory=dict)
 
 
@@ -107,6 +110,18 @@ def build_wave(wave):
     length = wave.blocks * GRID * UP
     if wave.zero:
         return np.zeros((4, length), np.int64), np.zeros((4, length), np.int64)
+    if wave.dc:
+        full = np.full((4, length), 32767, np.int64)
+        return full, full.copy()
+    if wave.square:
+        # full-scale squares in the first half, small noise in the second
+        t = np.arange(length)
+        i = np.tile(np.where((t // wave.square[0]) % 2 == 0, 32767, -32768), (4, 1)).astype(np.int64)
+        q = np.tile(np.where((t // wave.square[1]) % 2 == 0, 32767, -32768), (4, 1)).astype(np.int64)
+        half = length // 2
+        i[:, half:] = np.round(rng.normal(size=(4, length - half)) * wave.noise_rms)
+        q[:, half:] = np.round(rng.normal(size=(4, length - half)) * wave.noise_rms)
+        return i, q
     if wave.lsb_noise:
         i = rng.choice((-1, 1), size=(4, length)).astype(np.int64)
         q = rng.choice((-1, 1), size=(4, length)).astype(np.int64)
@@ -161,12 +176,16 @@ def front_end(xi, xq, count, freq, phase0):
     return decimated
 
 
-def correlate(xi8, xq8, root):
+def correlate(xi8, xq8, root, replica=None):
     lag = np.arange(GRID)[:, None]
     n = np.arange(GRID)[None, :]
     m = (n - lag) % GRID
-    zi = ZI[root][m]
-    zq = ZQ[root][m]
+    if replica is None:
+        zi = ZI[root][m]
+        zq = ZQ[root][m]
+    else:
+        zi = np.full((GRID, GRID), replica, np.int64)
+        zq = zi
     ci = (zi * xi8[None, :] + zq * xq8[None, :]).sum(axis=1)
     cq = (zi * xq8[None, :] - zq * xi8[None, :]).sum(axis=1)
     return (ci >> 8) ** 2 + (cq >> 8) ** 2
@@ -195,7 +214,7 @@ def energies(cfg, wi, wq, phase0):
             xi8 = sat(bank_i >> cfg.scale, 8)
             xq8 = sat(bank_q >> cfg.scale, 8)
             for root in range(cfg.roots):
-                e = correlate(xi8, xq8, root)
+                e = correlate(xi8, xq8, root, cfg.replica)
                 if first:
                     buffer[root] = [int(v) for v in e]
                 else:
@@ -306,6 +325,8 @@ def main():
         Wave("tone", [Preamble(1, 5 * 32 + 13, 700.0)], freq=592),
         Wave("zero", zero=True),
         Wave("lsb", lsb_noise=True, seed=7),
+        Wave("dc", dc=True),
+        Wave("square", square=(160, 224), noise_rms=60.0, seed=13),
         Wave("workload", [Preamble(0, 37, 250.0), Preamble(2, 130, 200.0), Preamble(5, 201, 300.0),
                           Preamble(7, 66, 220.0)], noise_rms=500.0, blocks=6, seed=11),
     ]
@@ -330,13 +351,14 @@ def main():
         Config("zero_small", "zero", roots=2, streams=0xF, scale=0, det_floor=1,
                expect={"detections": []}),
         Config("lsb_small", "lsb", roots=2, streams=0xF, scale=0, det_floor=1),
-        single("overrun_tag0", "tag0", 0, 12, roots=4, streams=0xF),
-        single("overrun_tag1", "tag1", 2, 17, roots=4, streams=0xF),
-        single("overrun_tag2", "tag2", 4, 9, roots=4, streams=0xF),
-        single("overrun_tag3", "tag3", 6, 20, roots=4, streams=0xF),
+        single("overrun_tag0", "tag0", 0, 12, roots=2, streams=0xF),
+        single("overrun_tag1", "tag1", 2, 17, roots=2, streams=0xF),
+        single("overrun_tag2", "tag2", 4, 9, roots=2, streams=0xF),
+        single("overrun_tag3", "tag3", 6, 20, roots=2, streams=0xF),
         single("abort_tag1", "tag1", 2, 17, groups=2, roots=3, streams=0xF),
-        single("abort_tag3", "tag3", 6, 20, groups=2, roots=3, streams=0xF),
-        single("groups_r1", "single", 3, 14, reps=1, groups=3, streams=0x5, scale=4),
+        # every lag saturates, so the first eight samples, which the prefix of 0 leaves in, cannot matter
+        Config("saturate", "dc", reps=1, groups=5, roots=1, cp=0, streams=0xF, scale=8, th_det=0, det_floor=1,
+               replica=127, expect={"detections": [(v, 0) for v in range(8)]}),
         single("groups_r2", "single", 3, 14, reps=2, groups=1, streams=0x2, scale=5),
         single("groups_r3", "single", 3, 14, reps=3, groups=1, streams=0x8, scale=5),
         single("groups_r4", "single", 3, 14, reps=4, groups=1, streams=0x1, scale=6),
