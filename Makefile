@@ -105,7 +105,7 @@ ci-flow: global_place check-floorplan
 # and the early sign-off judges constraints and taps on the placed DEF.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 
 ci:
 	$(SIGNOFF) run signoff/prach.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
