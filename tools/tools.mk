@@ -26,6 +26,7 @@ PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 # simulation
 # a testbench compiles and runs as $(SIM) -f FILES.f --top tb --seed N.
 SIM = poppy sim
+SIM_CHECKS = $(SIM) --threads 4
 
 # equivalence
 # the netlist of the last stage is proved against the RTL. eqcheck refuses
