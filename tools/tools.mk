@@ -38,8 +38,8 @@ EQCHECK_BUDGET_S = 3600
 EQCHECK_NETLIST = build/layout/global_place.v
 EQCHECK_DIR = build/eqcheck
 
-.PHONY: eqcheck
-eqcheck: global_place
+.PHONY: equivalence
+equivalence: global_place
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/reference $(EQCHECK_DIR)/netlist
 	@echo "eqcheck: reference from the RTL, log in $(EQCHECK_DIR)/reference.log"
