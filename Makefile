@@ -19,7 +19,7 @@ export LAYOUT_DIR := $(LAYOUT)
 
 .DEFAULT_GOAL := ci-flow
 
-.PHONY: setup synth floorplan pdn global_place detail_place picture picture-runs check-floorplan ci-flow ci
+.PHONY: setup synth floorplan pdn global_place detail_place picture picture-runs check-floorplan ci-flow ci own-checks signoff
 
 # stages by content
 # A stage runs again only when the md5 of its inputs and script differs
@@ -97,6 +97,9 @@ check-floorplan: global_place
 	@echo "check-floorplan: the planted keep-out fault was refused"
 	$(CHECK) --placed $(CHECK_DEF)
 
+include flow/backend.mk
+include flow/checks.mk
+
 ci-flow: global_place check-floorplan
 
 # continuous integration
@@ -110,6 +113,26 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 ci:
 	$(SIGNOFF) run signoff/prach.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(SIGNOFF) run signoff/prach.toml --early $(LAYOUT)/global_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 	@echo "ci: 4 passed, 0 failed"
+
+# sign-off
+# The whole sign-off command runs on the final layout, and the project's own
+# checks cover what it does not measure: the scan shift through every chain,
+# the four-state reset check, the withdrawn memory in both netlists, the Vt
+# share and the floorplan targets on the routed layout.
+FINAL_NETLIST = $(LAYOUT)/final.v
+
+own-checks: backend
+	$(MAKE) scan-flush NETLIST=$(FINAL_NETLIST)
+	$(MAKE) x-check NETLIST=$(FINAL_NETLIST)
+	scripts/check_withdrawn.sh $(SYNTH)/prach.v $(FINAL_NETLIST)
+	$(PYTHON) scripts/cell_counts.py $(FINAL_NETLIST) --slvt-limit 28 \
+	  $$(for lib in $(CELL_LIBS_SS); do echo --lib $$lib; done) > $(LAYOUT)/final_units.txt
+	tail -n 4 $(LAYOUT)/final_units.txt
+	$(CHECK) --placed $(LAYOUT)/final.def
+
+signoff: backend
+	$(SIGNOFF) run signoff/prach.toml -D synth=$(SYNTH) -D layout=$(LAYOUT) -j 8 --out build/signoff/prach; \
+	status=$$?; $(MAKE) own-checks && exit $$status

@@ -1,10 +1,14 @@
 include = "signoff/prach.limits.toml"
 design = "design.json"
 
+[vars]
+synth = "build/synth"
+layout = "build/layout"
+
 [files]
-synth = "build/synth/prach.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth/prach.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -53,3 +57,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] decides whether a transfer is taken"

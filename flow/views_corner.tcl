@@ -1,0 +1,55 @@
+set layout $::env(LAYOUT_DIR)
+set views $::env(VIEWS_DIR)
+set corner $::env(VIEW_CORNER)
+set_thread_count $::env(THREADS)
+
+# this corner's cells alone
+# With several corners loaded, a model of the fast corner takes the slow
+# clock-to-output and hides hold misses at the level above.
+set tag [string toupper $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+    read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib*]
+  }
+}
+source $::env(MEMORIES)
+foreach file [set memory_libs_$corner] {
+  read_liberty $file
+}
+read_db $layout/final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# parasitics
+# The kit has one set of extraction rules, so the corners' files differ only
+# in their name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/prach_$corner.spef
+read_spef $views/prach_$corner.spef
+
+# constraints without the driving cell
+# The model would count the input ports' driving cell into each of its
+# arcs, and the level above adds its own driver, so a copy of the func
+# constraints without that line times the model.
+file mkdir $views/model_sdc
+set removed 0
+foreach name {prach_func.sdc prach_common.sdc} {
+  set source [open constraints/$name]
+  set lines [split [read $source] \n]
+  close $source
+  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+  incr removed [expr {[llength $lines] - [llength $kept]}]
+  set copy [open $views/model_sdc/$name w]
+  puts -nonewline $copy [join $kept \n]
+  close $copy
+}
+if {$removed == 0} {
+  error "the func constraints have no set_driving_cell line to leave out"
+}
+set ::clock_tree_built 1
+read_sdc $views/model_sdc/prach_func.sdc
+
+# timing model
+write_timing_model -library_name prach_$corner $views/prach_$corner.lib
+report_checks -path_delay max -group_path_count 3 > $views/prach_$corner.rpt
+report_checks -path_delay min -group_path_count 3 >> $views/prach_$corner.rpt
