@@ -129,7 +129,7 @@ own-checks: backend
 	$(MAKE) x-check NETLIST=$(FINAL_NETLIST)
 	scripts/check_withdrawn.sh $(SYNTH)/prach.v $(FINAL_NETLIST)
 	$(PYTHON) scripts/cell_counts.py $(FINAL_NETLIST) --slvt-limit 28 \
-	  $$(for lib in $(CELL_LIBS_SS); do echo --lib $$lib; done) > $(LAYOUT)/final_units.txt
+	  $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $(LAYOUT)/final_units.txt
 	tail -n 4 $(LAYOUT)/final_units.txt
 	$(CHECK) --placed $(LAYOUT)/final.def
 
