@@ -681,7 +681,31 @@ Floorplan
 
 The outline is derived from the synthesized area: standard cells, taps and
 macros over the core area at 53% utilization, with an aspect ratio of about
-3:2. The macros take 10,214 um2 (6 x 702.2 and 16 x 375.1).
+3:2. The macros take 10,214 um2 (6 x 702.2 and 16 x 375.1). At 12 lanes the
+cells and taps take 8,661 um2 with the scan flip-flops swapped in, so the
+core needs 18,876 / 0.53 = 35,615 um2. It is 4,280 sites by 571 rows,
+231.12 x 154.17 um (aspect 1.499, 52.97%), inside a die of 235.44 x
+158.49 um with a 2.16 um margin.
+
+============================  =============================================
+item                          size
+============================  =============================================
+front-end strip               45.4 um west of the store columns
+store columns                 2 x 16.72 um with a 10 um channel, three
+                              macros high with equal gaps
+energy pair                   2 x 8.93 um with an 8 um channel
+energy row                    4 pairs with a 1.08 um gap between pairs,
+                              106.7 um, ending 1.6 um west of the keep-out
+buffer A row                  10.8 um below the core top, under the AHB
+                              strip
+buffer B row                  2.16 um above the core bottom
+keep-out                      20 x 20 um at the die's north-east corner
+============================  =============================================
+
+The gap between pairs keeps the M4 pin and obstruction edges of
+neighbouring banks apart, which abutting banks break. The read registers
+lie in the band between the rows, and the read path from each bank through
+the three multiplexer levels is timed at sign-off (see the run records).
 
 From west to east:
 
@@ -691,9 +715,10 @@ From west to east:
    10 um channel between the columns for the combiner. The west column holds
    sample bank 0 and replica store 0, the east column sample bank 1 and
    replica store 1.
-3. The correlator lanes as a two-column snake in lane order, so that every
-   replica shift goes to a neighbour, with the broadcast registers at the
-   centre.
+3. The correlator lanes. They are placed without a fence, and the placer
+   puts them between the store columns and the energy rows and in the band
+   between the rows, so that every replica shift goes to a neighbour and
+   the holding registers drain towards the energy unit.
 4. The energy buffers: buffer A as a row of 8 banks at the top, buffer B as a
    row at the bottom, each as four facing pairs with an 8 um channel per pair
    for the first multiplexer level. The second and third levels, the read
@@ -706,3 +731,11 @@ From west to east:
 Signals route on M1 to M7. M8 and M9 carry power, and the M9 straps are the
 block's supply pins. Static IR drop stays within 3% per rail with 3 mW per
 256x64 and 2 mW per 256x34 added at 1 GHz.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``69f6e54``, which set LANES to 12, once the
+bench, coverage, mutants and the first routed layout had passed on it. A
+later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and its commit message names that reason.
