@@ -82,6 +82,24 @@ macros over the core.
      - 
      - 
      - 
+   * - R12
+     - ``78acef0``
+     - routed, 12 lanes
+     - +26.2 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - die 235.44 x 158.49 um, 59,364 cells
+   * - F12
+     - ``78acef0``
+     - whole sign-off on R12
+     - +33.7 ps
+     - 0
+     - +8.6 ps
+     - 
+     - 0
+     - 54.2%
 
 Records
 -------
@@ -89,3 +107,5 @@ Records
 * ``runs/trial.rst``: S16, P16 and R16, the first full-size netlist taken to
   a routed layout, and the choice of 12 lanes.
 * ``runs/placement_12.rst``: S12, P12a, P12b and E12.
+* ``runs/signoff_12.rst``: R12 and F12, the routed layout and the first whole
+  sign-off.
