@@ -10,21 +10,26 @@ Views
 -----
 
 ``make views`` builds the hand-off views from a clean checkout into
-``build/views/``.
+``build/views/``, and ``make gds`` the layout stream
+``build/layout/final.gds``.
 
-==================  ==========================================================
-view                content
-==================  ==========================================================
-``prach.gds``       the block's layout with the kit cells merged
-``prach.lef``       abstract with pins on M2 to M7 and supply pins on M9
-``prach_*.lib``     timing views for the slow, typical and fast corners, each
-                    written with only its own corner loaded
-``prach.v``         final netlist
-``prach_*.spef``    parasitics for each corner
-``prach_*.sdc``     constraints of the ``func`` and ``shift`` modes
-``macros.txt``      instance, master, location and orientation of the 22
-                    macros
-==================  ==========================================================
+=========================  ===================================================
+view                       content
+=========================  ===================================================
+``final.gds``              the block's layout with the kit cells merged
+``prach.lef``              abstract with signal pins on the edges and supply
+                           pins on M9
+``prach_ss.lib`` and the   timing views for the slow, typical and fast
+typical and fast ones      corners, each written with only its own corner
+                           loaded and from constraints without a driving cell
+``prach.v``                final netlist
+``prach_ss.spef`` and the  parasitics for each corner
+other corners
+``prach_func.sdc``,        constraints of the two modes
+``prach_shift.sdc``
+``prach_macros.txt``       instance, master, location and orientation of the
+                           22 macros
+=========================  ===================================================
 
 The SRAM macros are the kit's fakeram_256x64 and fakeram7_256x34 cells. Their
 Liberty is typical only, so figures that depend on them are estimates. No
@@ -89,9 +94,11 @@ Test
 
 ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` shifts the 16
 scan chains, each in one clock domain. ``scan_in[i]`` and ``scan_out[i]`` are
-the ends of chain ``i``. The chains hold mux-D scan flip-flops whose outputs
-are inverted, so a chain inverts data an odd or even number of times as its
-length says. Shift runs at 100 MHz on every clock.
+the ends of chain ``i``. The chains hold mux-D scan flip-flops with an inverted
+output, so a chain passes or inverts the data as its cells and repeaters
+say. The shift check of the routed layout (run R12) found chains 0, 4, 5,
+6, 8, 9 and 13 inverting and the others true. Shift runs at 100 MHz on
+every clock.
 
 Floorplan and power
 -------------------
