@@ -143,3 +143,43 @@ the store organisation, the energy read path at about 570 ps of 1000, the port
 budgets, the pin counts per edge, the uncertainty figures and the choice of
 synchronous resets with non-scan reset synchronizers. At 12 lanes
 ``group_cycles`` is about 197,000 of 200,000, which leaves under 2% of margin.
+
+Later findings
+--------------
+
+Verification and the first layouts found three more faults of the plan. They
+are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - A stream enabled at a later start decimates at another phase until its
+       first flag, so its FIFO is one entry apart from the others, and the
+       core pairs a stale sample with the flagged one: the timing advance is
+       one lag high and the peak about 70% of its value.
+     - Between occasions an enabled stream drops unflagged entries alone,
+       and the enabled set pops only on flags in every enabled stream.
+     - ``multi_preamble`` with lagging streams
+   * - V2
+     - medium
+     - Banks of neighbouring energy pairs abut in the 103.4 um rows, and
+       their M4 pin and obstruction edges break the M4 spacing rule (six
+       markers in the first routed trial).
+     - A 1.08 um gap between pairs.
+     - router and DRC checks of the routed layout (runs R12 and F12)
+   * - V3
+     - low
+     - With 315 hclk flip-flops against 9,350 in the other domains, one
+       fabric chain cannot be within 10% of the other fifteen while every
+       chain stays in one clock domain.
+     - None. The chains stay in one domain, the fabric chain is shorter, and
+       the longest chain sets the shift time. The miss is listed as pending.
+     - the floorplan check's chain balance, listed as open
