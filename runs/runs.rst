@@ -100,6 +100,15 @@ macros over the core.
      - 
      - 0
      - 54.2%
+   * - G12
+     - ``9bf5347``
+     - netlist simulation, power, IR on R12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 122.7 mW, IR drop 6.29%
 
 Records
 -------
@@ -107,5 +116,6 @@ Records
 * ``runs/trial.rst``: S16, P16 and R16, the first full-size netlist taken to
   a routed layout, and the choice of 12 lanes.
 * ``runs/placement_12.rst``: S12, P12a, P12b and E12.
-* ``runs/signoff_12.rst``: R12 and F12, the routed layout and the first whole
-  sign-off.
+* ``runs/signoff_12.rst``: R12, F12 and G12, the routed layout, the first
+  whole sign-off and the netlist simulation, power and IR drop after the
+  bench fix.

@@ -84,4 +84,32 @@ synthesized or final netlist, SLVT at 3.4% of the 59,364 standard cells of
 the final netlist, and the floorplan check on the routed DEF (keep-out clear
 below M8, pins on their edges, layers) with chain balance open as before.
 
+After the bench fix, netlist simulation, power and IR drop were run again on
+the same layout (G12, commit ``9bf5347`` for the bench):
+
+::
+
+   FAIL  gatesim      24 of 25 items passed, 1304 s
+           fail pending/*: nothing fails under the pending row prach:gatesim: remove the row
+   FAIL  power        5 of 6 items passed, 1544 s
+           fail pending/*: nothing fails under the pending row prach:power: remove the row
+           fail drop/VDD: 6.2857 % (at most 3), 44 mV at core.correlator.g_buffer[0].u_buffer.g_bank[3].u_sram.macro (155.125, 124.848)
+           fail drop/VSS: 6.2039 % (at most 3), 43.4 mV at core.correlator.g_buffer[0].u_buffer.g_bank[3].u_sram.macro (155.125, 124.464)
+   figures: power_mw=122.67
+
+All twelve runs passed on the synthesized and the routed netlist from three
+random starts and from all ones, so the rebanked buffers give the model's
+results in the model's cycles on RTL and on both netlists. The two failures
+on gatesim and power were only the pending rows, which were then removed.
+
+The workload draws 122.7 mW, of which 112.1 mW is in the macros (Liberty's
+typical view plus 3 mW per 256x64 and 2 mW per 256x34), 65.8 mW internal,
+4.0 mW switching and 2.9 mW leakage. The static drop misses the 3% limit on
+both rails, with its worst point at bank 3 of buffer A near the keep-out.
+The grid's straps are thin for that load: M5 at 0.12 um every 10.8 um, M7 at
+0.544 um every 21.6 um, and M8 and M9 at 1.6 um every 43.2 um with six pin
+shapes per rail. Wider and denser straps over the energy rows, and more M8
+and M9 straps, are the next layout change. The miss stands in
+``signoff/pending`` with these figures.
+
 The routed picture is ``runs/prach_routed.png``.
