@@ -61,14 +61,14 @@ block's insertion delay is given in its timing views, so the top-level clock
 tree must balance it against the registers on the other side of each
 interface.
 
-=============  ==========  ======  =======  ==========================
-interface      clock       in      out      edge
-=============  ==========  ======  =======  ==========================
-samples        sample_clk  4.0 ns  4.0 ns   west
-AHB-Lite       hclk        1.1 ns  1.1 ns   north
-report link    core_clk    0.45 ns 0.45 ns  east
-test           any, shift  2.0 ns  2.0 ns   south
-=============  ==========  ======  =======  ==========================
+=============  ==========  =======  =======  ==========
+interface      clock       in       out      edge
+=============  ==========  =======  =======  ==========
+samples        sample_clk  4.0 ns   4.0 ns   west
+AHB-Lite       hclk        1.1 ns   1.1 ns   north
+report link    core_clk    0.45 ns  0.45 ns  east
+test           shift       2.0 ns   2.0 ns   south
+=============  ==========  =======  =======  ==========
 
 AHB-Lite
 --------

@@ -112,30 +112,30 @@ Registers
 Byte addresses on AHB-Lite. All registers are 32 bits wide and accessed as
 words. Unused bits read 0 and are ignored on write.
 
-=======  ============  ======  =========  ===========================================
-address  name          access  reset      fields
-=======  ============  ======  =========  ===========================================
-0x000    CTRL          RW      0          0: ENABLE
-0x004    STATUS        RO      0          0: CORE_RUNNING, 1: SAMPLE_RUNNING,
-                                          2: CORE_READY, 3: SAMPLE_READY
-0x008    OCCASION      RW      0x00000816 2:0 REPS (1 to 6), 6:4 GROUPS (1 to 7),
-                                          11:8 ROOTS (1 to 8), 23:16 CP_LEN
-0x00C    STREAMS       RW      0xF        3:0 stream mask
-0x010    FREQ          RW      0          15:0 NCO frequency word
-0x014    SCALE         RW      0          3:0 sample shift (0 to 8)
-0x018    ZONE          RW      0x00080020 8:0 ZONE_LEN (4 to 256), 22:16 ZONES
-                                          (1 to 64)
-0x01C    TH_NOISE      RW      0x0200     15:0 noise factor, 8 fraction bits
-0x020    TH_DET        RW      0x0A00     15:0 detection factor, 8 fraction bits
-0x024    DET_FLOOR     RW      1          31:0 detection floor (at least 1)
-0x028    ROOT_ADDR     RW      0          8:6 root, 5:0 word
-0x02C    ROOT_DATA_LO  RW      0          31:0 replica samples 0 and 1 of the word
-0x030    ROOT_DATA_HI  RW      0          31:0 replica samples 2 and 3; a write
-                                          loads the word into the replica store
-0x034    OCCASIONS     RO      0          31:0 end-of-occasion records sent
-0x038    DROPPED       RO      0          31:0 occasions dropped or aborted
-0x03C    LANES         RO      LANES      7:0 number of correlator lanes
-=======  ============  ======  =========  ===========================================
+=======  ============  ======  ==========  ===========================================
+address  name          access  reset       fields
+=======  ============  ======  ==========  ===========================================
+0x000    CTRL          RW      0           0: ENABLE
+0x004    STATUS        RO      0           0: CORE_RUNNING, 1: SAMPLE_RUNNING,
+                                           2: CORE_READY, 3: SAMPLE_READY
+0x008    OCCASION      RW      0x00000816  2:0 REPS (1 to 6), 6:4 GROUPS (1 to 7),
+                                           11:8 ROOTS (1 to 8), 23:16 CP_LEN
+0x00C    STREAMS       RW      0xF         3:0 stream mask
+0x010    FREQ          RW      0           15:0 NCO frequency word
+0x014    SCALE         RW      0           3:0 sample shift (0 to 8)
+0x018    ZONE          RW      0x00080020  8:0 ZONE_LEN (4 to 256), 22:16 ZONES
+                                           (1 to 64)
+0x01C    TH_NOISE      RW      0x0200      15:0 noise factor, 8 fraction bits
+0x020    TH_DET        RW      0x0A00      15:0 detection factor, 8 fraction bits
+0x024    DET_FLOOR     RW      1           31:0 detection floor (at least 1)
+0x028    ROOT_ADDR     RW      0           8:6 root, 5:0 word
+0x02C    ROOT_DATA_LO  RW      0           31:0 replica samples 0 and 1 of the word
+0x030    ROOT_DATA_HI  RW      0           31:0 replica samples 2 and 3; a write
+                                           loads the word into the replica store
+0x034    OCCASIONS     RO      0           31:0 end-of-occasion records sent
+0x038    DROPPED       RO      0           31:0 occasions dropped or aborted
+0x03C    LANES         RO      LANES       7:0 number of correlator lanes
+=======  ============  ======  ==========  ===========================================
 
 STATUS reflects the domains as seen in the hclk domain through two-flip-flop
 synchronizers: CORE_READY and SAMPLE_READY are high when that domain's reset,
@@ -149,20 +149,20 @@ TH_DET and DET_FLOOR. ROOT_ADDR and ROOT_DATA_LO can be written at any time.
 Responses
 ~~~~~~~~~
 
-=============================  ===========  ================================
-transfer                       wait states  response
-=============================  ===========  ================================
-read, mapped                   0            OKAY
-write, accepted                1            OKAY
-write, refused                 1            ERROR (2 cycles after the
-                                            wait state)
-ROOT_DATA_HI write             until the    OKAY or ERROR
+=============================  ============  ================================
+transfer                       wait states   response
+=============================  ============  ================================
+read, mapped                   0             OKAY
+write, accepted                1             OKAY
+write, refused                 1             ERROR (2 cycles after the
+                                             wait state)
+ROOT_DATA_HI write             until the     OKAY or ERROR
                                core answers
-unmapped, not 32-bit, write    0            ERROR (2 cycles)
+unmapped, not 32-bit, write    0             ERROR (2 cycles)
 to a read-only register
-any, taken while the fabric    until the    then as above
+any, taken while the fabric    until the     then as above
 reset is still synchronizing   reset ends
-=============================  ===========  ================================
+=============================  ============  ================================
 
 Requests that meet
 ------------------

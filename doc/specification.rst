@@ -49,16 +49,16 @@ name                value                                 at LANES = 12
 Clocks, resets and modes
 ------------------------
 
-===========  ==========  ============  ===========  ======================
-clock        func        shift         reset        domain
-===========  ==========  ============  ===========  ======================
-core_clk     1.000 ns    10 ns         core_rst_n   combiner, correlator,
-                                                    energy, peak, report,
-                                                    all macros
-sample_clk   8.138 ns    10 ns         sample_rst_n sample input, front
-                                                    ends, FIFO write side
-hclk         2.500 ns    10 ns         hresetn      AHB-Lite and registers
-===========  ==========  ============  ===========  ======================
+===========  ==========  ============  ============  ======================
+clock        func        shift         reset         domain
+===========  ==========  ============  ============  ======================
+core_clk     1.000 ns    10 ns         core_rst_n    combiner, correlator,
+                                                     energy, peak, report,
+                                                     all macros
+sample_clk   8.138 ns    10 ns         sample_rst_n  sample input, front
+                                                     ends, FIFO write side
+hclk         2.500 ns    10 ns         hresetn       AHB-Lite and registers
+===========  ==========  ============  ============  ======================
 
 The three clocks are asynchronous to each other. Setup uncertainty is 3% of
 each period (30, 244 and 75 ps in ``func``, 300 ps in ``shift``) and hold
