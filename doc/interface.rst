@@ -22,8 +22,8 @@ smp_tvalid         in     4     sample_clk  stream s valid at bit s
 smp_tdata          in     128   sample_clk  stream s at bits 32s+31:32s, I in the
                                             upper 16 bits, Q in the lower
 smp_tuser          in     4     sample_clk  first sample of an occasion
-smp_tready         out    4     sample_clk  high when the sample domain is out of
-                                            reset
+smp_tready         out    4     sample_clk  high when the sample domain and the
+                                            FIFO write sides are out of reset
 hsel               in     1     hclk        slave select
 haddr              in     12    hclk        byte address
 htrans             in     2     hclk        IDLE, BUSY, NONSEQ, SEQ
@@ -60,8 +60,10 @@ Sample inputs
 
 Each stream is an AXI4-Stream slave. A sample is accepted at a rising edge of
 ``sample_clk`` when ``smp_tvalid[s]`` and ``smp_tready[s]`` are high.
-``smp_tready`` is high in all four streams alike whenever the sample domain is
-out of reset, so the source never waits except in reset. ``smp_tuser[s]``
+``smp_tready`` is high in all four streams alike whenever the sample domain and
+the FIFO write sides are out of reset. It falls with ``sample_rst_n`` or
+``core_rst_n`` and stays low until the logic behind it is released, so the
+source waits only in reset. ``smp_tuser[s]``
 marks the first sample of an occasion (the first sample of its cyclic prefix).
 Samples accepted while the block is not running, or on a stream whose
 STREAMS bit is clear, are discarded.
@@ -94,7 +96,8 @@ bits   field
 =====  =================================================================
 63:62  ``2'b10``
 61:56  0
-55:48  occasions dropped since the previous end-of-occasion record,
+55:48  occasions dropped or aborted between the previous reported
+       occasion and this one, in the order of their start flags,
        saturating at 255
 47:40  occasion number
 39:32  number of detection records of this occasion
@@ -103,8 +106,11 @@ bits   field
 
 Detection records leave in root order and zone order, and each occasion ends
 with exactly one end-of-occasion record. Occasions are reported in the order
-in which they started. The occasion number counts end-of-occasion records
-modulo 256 from the core reset.
+in which they started. The occasion number counts start flags modulo 256
+from the core reset, those of dropped and aborted occasions included, and
+every record carries the number of its own occasion. A dropped or aborted
+occasion leaves a gap in the numbers, and the drop count of the next
+end-of-occasion record equals that gap while it is below 256.
 
 Registers
 ---------
@@ -138,8 +144,10 @@ address  name          access  reset       fields
 =======  ============  ======  ==========  ===========================================
 
 STATUS reflects the domains as seen in the hclk domain through two-flip-flop
-synchronizers: CORE_READY and SAMPLE_READY are high when that domain's reset,
-synchronized into hclk, is released. OCCASIONS and DROPPED are copies that are
+synchronizers. CORE_READY and SAMPLE_READY are high when that domain's reset,
+synchronized into hclk, is released. After a fabric reset CORE_RUNNING and
+SAMPLE_RUNNING read 1 until the domains' true states have passed the
+synchronizers. OCCASIONS and DROPPED are copies that are
 renewed continuously by a handshake with the core and may be a few cycles old.
 Both are cleared by a core reset.
 
@@ -194,8 +202,10 @@ two root writes back to back                    the second waits until the
 report link held (``rpt_ready`` low)            the peak unit stops at the next
                                                 record; occasions that then
                                                 find no free energy buffer are
-                                                dropped and counted in the next
-                                                end-of-occasion record, in order
+                                                dropped, their numbers are
+                                                skipped, and they are counted
+                                                in the end-of-occasion record
+                                                of the next reported occasion
 new occasion with no free energy buffer or      dropped and counted
 no free sample-store bank
 later group of an occasion with no free bank    occasion aborted and counted
@@ -210,12 +220,17 @@ sample_rst_n during traffic                     ``smp_tready`` falls with the
                                                 pin, the FIFOs empty, the
                                                 occasion being combined is
                                                 aborted and counted
-core_rst_n during traffic                       all core state and the report
-                                                buffer are cleared without a
-                                                record; CORE_READY reads 0
+core_rst_n during traffic                       ``smp_tready`` falls with the
+                                                pin; all core state and the
+                                                report buffer are cleared
+                                                without a record; CORE_READY
+                                                reads 0
 hresetn during traffic                          registers return to defaults;
                                                 the core finishes its occasion
-                                                and stops
+                                                and stops; both RUNNING bits
+                                                read 1 until then, so
+                                                configuration writes and
+                                                ENABLE = 1 are refused
 first sample after sample_rst_n ends            accepted at the first edge at
                                                 which ``smp_tready`` is high,
                                                 discarded until the domain has

@@ -65,41 +65,60 @@ each period (30, 244 and 75 ps in ``func``, 300 ps in ``shift``) and hold
 uncertainty is 8 ps at every corner.
 
 Every reset pin is active low and enters each domain that uses it through its
-own reset synchronizer: two flip-flops with asynchronous assertion and
-synchronous release, clocked by the receiving domain. The synchronized reset
-therefore asserts with the pin and releases on the second edge after the pin
-rises. In ``test_mode`` the synchronizer is bypassed and the pin drives the
-synchronized reset directly. These two flip-flops per synchronizer are the only
-flip-flops with an asynchronous reset and the only ones outside the scan
-chains. All other flip-flops have a synchronous reset or none.
+own reset synchronizer, clocked by the receiving domain, which gives two
+resets.
 
-Nine reset synchronizers exist. Their outputs are named here by the reset and
-the receiving domain.
+* The port reset comes from two flip-flops with asynchronous assertion and
+  synchronous release. It asserts with the pin and stays asserted until the
+  logic reset is released. It reaches no register. It only closes ports and
+  ready bits through gates: ``smp_tready``, ``hreadyout`` in a data phase, and
+  CORE_READY and SAMPLE_READY.
+* The logic reset comes from two further flip-flops without a reset, which
+  follow the second flip-flop of the port reset. It asserts at the second or
+  third edge after the pin falls and releases at the fourth edge after the pin
+  rises. Every synchronous reset in the domain is a logic reset.
 
-=============  ==============  ===========================================
-name           pin, domain     resets
-=============  ==============  ===========================================
-``RS_S``       sample_rst_n,   sample logic, front ends, sample side of
-               sample_clk      every crossing
-``RS_C``       core_rst_n,     FIFO write side, sample side of the
-               sample_clk      core-running synchronizer
-``RS_H``       hresetn,        sample side of the ENABLE synchronizer
-               sample_clk
-``RC_C``       core_rst_n,     core logic, core side of every crossing
-               core_clk
-``RC_S``       sample_rst_n,   FIFO read side, abort of the occasion being
-               core_clk        combined
-``RC_H``       hresetn,        core side of the ENABLE, root-load and
-               core_clk        counter crossings
-``RH_H``       hresetn, hclk   registers and the AHB data-phase logic
-``RH_C``       core_rst_n,     h side of the root-load and counter
-               hclk            crossings, CORE_READY
-``RH_S``       sample_rst_n,   SAMPLE_READY
-               hclk
-=============  ==============  ===========================================
+The logic reset changes only at a clock edge and its paths are timed like any
+other, so an assertion can never reach some register inputs of a macro's
+address and enables before an edge and others after it. Where this document
+says that a reset is asserted, it means the logic reset, except for the ports
+and ready bits above. In ``test_mode`` the
+synchronizer is bypassed and the pin drives both resets directly. The two
+asynchronous flip-flops per synchronizer are the only flip-flops with an
+asynchronous reset and the only ones outside the scan chains. All other
+flip-flops have a synchronous reset or none.
+
+Nine reset synchronizers exist. They are named here by the reset and the
+receiving domain, and the table lists what their logic resets clear.
+
+=========  ==============  ===============================  ==================
+name       pin, domain     logic reset clears               port reset closes
+=========  ==============  ===============================  ==================
+``RS_S``   sample_rst_n,   sample logic, front ends,        ``smp_tready``
+           sample_clk      sample side of every crossing
+``RS_C``   core_rst_n,     FIFO write side, sample side of  ``smp_tready``
+           sample_clk      the core-running synchronizer
+``RS_H``   hresetn,        sample side of the ENABLE
+           sample_clk      synchronizer
+``RC_C``   core_rst_n,     core logic, core side of every
+           core_clk        crossing
+``RC_S``   sample_rst_n,   FIFO read side, abort of the
+           core_clk        occasion being combined
+``RC_H``   hresetn,        core side of the ENABLE,
+           core_clk        root-load and counter crossings
+``RH_H``   hresetn, hclk   registers, AHB data-phase        ``hreadyout``
+                           logic, RUNNING synchronizers
+                           (to 1)
+``RH_C``   core_rst_n,     h side of the root-load and      CORE_READY
+           hclk            counter crossings
+``RH_S``   sample_rst_n,                                    SAMPLE_READY
+           hclk
+=========  ==============  ===============================  ==================
 
 Every crossing is reset as a whole: either of its two resets clears both of its
-halves.
+halves. The RUNNING synchronizers in the hclk domain are the exception. ``RH_H``
+sets them to 1 and no other reset touches them, so after a fabric reset the
+block reads as running until the true states have passed the synchronizers.
 
 Modes. ``func`` has ``scan_en = 0`` and ``test_mode = 0``. ``shift`` has
 ``scan_en = 1`` and ``test_mode = 1`` with every clock at 100 MHz. The test
@@ -127,13 +146,14 @@ Sample domain
 Sample port
 ~~~~~~~~~~~
 
-``smp_tready[s]`` is high exactly when ``RS_S`` is released, for all four
-streams alike. Because ``RS_S`` asserts asynchronously, ``smp_tready`` falls
-with ``sample_rst_n``. A sample of stream ``s`` is accepted at edge ``k`` when
-``smp_tvalid[s]`` and ``smp_tready[s]`` are both high in the cycle before edge
-``k``. It is processed when the sample domain is running and bit ``s`` of its
-stream mask is set, both as held in the cycle before edge ``k``. Other
-accepted samples are discarded.
+``smp_tready[s]`` is high exactly when the port resets of ``RS_S`` and
+``RS_C`` are both released, for all four streams alike. It therefore falls with
+``sample_rst_n`` or ``core_rst_n`` and rises once the sample logic and the FIFO
+write sides are out of reset. A sample of stream ``s`` is accepted at edge
+``k`` when ``smp_tvalid[s]`` and ``smp_tready[s]`` are both high in the cycle
+before edge ``k``. It is processed when the sample domain is active and bit
+``s`` of its stream mask is set, both as held in the cycle before edge ``k``.
+Other accepted samples are discarded.
 
 Sample-domain control
 ~~~~~~~~~~~~~~~~~~~~~
@@ -144,19 +164,24 @@ by ``RS_S`` or ``RS_C``). A third flip-flop keeps the previous ENABLE sample.
 
 * A rise of the synchronized ENABLE seen while the domain is not running loads
   FREQ and STREAMS into the domain's own copies, clears the NCO phase and sets
-  the domain's RUNNING bit, all at the same edge.
-* RUNNING is cleared at the edge after a cycle in which the synchronized
-  ENABLE and the synchronized core RUNNING are both low.
+  the domain's RUNNING bit and its active bit, all at the same edge.
+* If the domain is active in cycle ``t`` and the synchronized ENABLE and the
+  synchronized core RUNNING are both low in it, the active bit is cleared at
+  edge ``t + 1`` and RUNNING at edge ``t + 24``.
 
 The sample domain therefore keeps delivering samples until the core has
-finished its occasion.
+finished its occasion and stopped. The last processed sample is written into
+its FIFO by edge ``t + 21``, and the stopped core pops it within three core
+cycles, so no sample or flag of the old run is left in the front ends or the
+FIFOs when the registers see both RUNNING bits low and accept the next
+ENABLE = 1.
 
 NCO and mixer
 ~~~~~~~~~~~~~
 
 One 16-bit phase register ``P`` serves all four streams. It is cleared when the
-domain starts and grows by FREQ at every edge at which the domain was running
-in the previous cycle. A sample accepted at edge ``k`` is mixed with the phase
+domain starts and grows by FREQ at every edge at which the domain was active in
+the previous cycle. A sample accepted at edge ``k`` is mixed with the phase
 held in cycle ``k - 1``. The phase selects entry ``i = P[15:8]`` of a table
 with ``c[i] = round(2047 cos(2 pi i / 256))`` and
 ``s[i] = round(2047 sin(2 pi i / 256))``.
@@ -259,7 +284,8 @@ ENABLE is synchronized into the core domain by two flip-flops (reset by
   peak unit have no work.
 
 While ENABLE is low the core starts no new occasion, but it finishes the one
-in progress, reports it and then stops. The register copies are static while
+in progress, reports it and then stops. A flag that reaches a FIFO after the
+core has stopped is popped and discarded. The register copies are static while
 RUNNING is set, because the registers refuse writes until both RUNNING bits
 are seen low.
 
@@ -312,6 +338,10 @@ held in cycle ``p``.
   in cycle ``p``), the bank is handed to the correlator at edge ``p + 4``.
   After the last group the combiner holds no occasion from edge ``p + 1``.
 
+Every flagged event that starts an occasion or drops one takes the next
+occasion number, modulo 256 from the core reset. A started occasion keeps its
+number and the count of occasions dropped or aborted since the previous
+started occasion, and both travel with its energy buffer to the peak unit.
 An aborted or dropped occasion is counted once in the drop counters. A bank
 being filled by an aborted occasion is free again at once. Groups of an
 aborted occasion that were already handed over are still correlated. Its
@@ -460,10 +490,19 @@ peak lag minus ``v * ZONE_LEN``), the occasion number and ``zmax``. An
 end-of-occasion record carries the drop count, the occasion number and the
 number of detection records of the occasion.
 
-The occasion number counts end-of-occasion records modulo 256 from the core
-reset, and a record carries the value before its occasion's end-of-occasion
-record advances it. The drop count field holds the drops counted at edges
-before the push edge, and the count restarts from zero at the push edge.
+Every record carries the number that its occasion took at its start flag
+(see Combiner). Dropped and aborted occasions send no record, so their
+numbers are missing from the report stream. The drop count of an
+end-of-occasion record is the number of occasions that were dropped or
+aborted after the previous reported occasion started and before this one
+started, saturating at 255. It equals the gap in the occasion numbers while
+fewer than 256 occasions are missing, so a scheduler can place every record
+in its occasion even when records are held back by the report link.
+
+In the combiner this is a pending count, cleared by the core reset. A start
+copies it into the new occasion and clears it, a drop adds one, and an abort
+sets it to the aborted occasion's own count plus one. An abort always comes
+before the next start, because the combiner holds one occasion at a time.
 
 Report port
 ~~~~~~~~~~~
@@ -490,7 +529,7 @@ energy buffer       free, claimed at occasion start, complete at ``W``, held
 An occasion is dropped when it starts without a free energy buffer or a free
 bank. It is aborted when a later group finds no free bank, or when the sample
 domain is reset while it is being combined. Either counts once in DROPPED and
-in the next end-of-occasion record.
+in the end-of-occasion record of the next occasion that is reported.
 
 Throughput
 ----------
@@ -592,14 +631,19 @@ sample_rst_n   ``smp_tready`` falls with the pin. Front ends, sample
                aborts the occasion being combined and counts it as dropped.
                After release, the sample domain sees ENABLE rise and starts
                again with the registers' configuration.
-core_rst_n     The core pipeline, both banks' and both buffers' states, the
-               counters and the report buffer are cleared, as are both
-               halves of the FIFOs and of the root-load and counter
-               crossings. CORE_READY reads 0. A root write in progress
-               ends with ERROR. After release the core sees ENABLE rise
-               and starts again.
+core_rst_n     ``smp_tready`` falls with the pin, because the FIFO write
+               sides are held in reset. The core pipeline, both banks'
+               and both buffers' states, the counters, the pending drop
+               count, the occasion number and the report buffer are
+               cleared, as are both halves of the FIFOs and of the
+               root-load and counter crossings. CORE_READY reads 0. A
+               root write in progress ends with ERROR. After release the
+               core sees ENABLE rise and starts again.
 hresetn        The registers return to their defaults, which clears
-               ENABLE, and both halves of every hclk crossing are cleared.
+               ENABLE, and both halves of every hclk crossing are cleared,
+               except the RUNNING synchronizers, which read 1 until the
+               domains' true states arrive. Configuration writes and
+               ENABLE = 1 are refused until both domains have stopped.
                The core finishes the occasion in progress and stops, and
                then the sample domain stops.
 =============  ============================================================
@@ -617,7 +661,8 @@ masters keep ``htrans`` IDLE while ``hresetn`` is low.
 
 In the data phase:
 
-* While ``RH_H`` is asserted, ``hreadyout`` is low in a data phase. A
+* While the port reset of ``RH_H`` is asserted, ``hreadyout`` is low in a
+  data phase. A
   transfer taken in the first cycles after ``hresetn`` rises therefore waits
   until the registers are out of reset, and then proceeds as below. Outside a
   data phase ``hreadyout`` is high and ``hresp`` is low.
