@@ -113,9 +113,10 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 ci:
 	$(SIGNOFF) run signoff/prach.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 	$(MAKE) ci-flow
+	$(MAKE) reset-fanout
 	$(MAKE) equivalence
 	$(SIGNOFF) run signoff/prach.toml --early $(LAYOUT)/global_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
 
 # sign-off
 # The whole sign-off command runs on the final layout, and the project's own
@@ -127,6 +128,7 @@ FINAL_NETLIST = $(LAYOUT)/final.v
 own-checks: backend
 	$(MAKE) scan-flush NETLIST=$(FINAL_NETLIST)
 	$(MAKE) x-check NETLIST=$(FINAL_NETLIST)
+	$(MAKE) reset-fanout NETLIST=$(FINAL_NETLIST)
 	scripts/check_withdrawn.sh $(SYNTH)/prach.v $(FINAL_NETLIST)
 	$(PYTHON) scripts/cell_counts.py $(FINAL_NETLIST) --slvt-limit 28 \
 	  $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $(LAYOUT)/final_units.txt

@@ -1,4 +1,4 @@
-.PHONY: scan-flush x-check
+.PHONY: scan-flush x-check reset-fanout
 
 # netlist checks
 # Both simulate the netlist given on the command line as NETLIST, or else
@@ -19,3 +19,10 @@ x-check:
 	@test -f $(CHECK_NETLIST) || { echo "x-check: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
 	SIM="$(CHECK_SIM)" PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/x_check.py $(CHECK_NETLIST) \
 	  --work $(CHECKS_DIR)/x_netlist
+
+# every asynchronous reset assertion must stop at the next synchronizer
+# stage or at an output port, so that no register input sees it between
+# two edges
+reset-fanout:
+	@test -f $(CHECK_NETLIST) || { echo "reset-fanout: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/reset_fanout.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/reset

@@ -111,10 +111,11 @@ dict for {clock chains_of_clock} $best {
 
 # no chain ends on a synchronizer's first stage
 # its output would then reach scan_out beside the second stage, which the
-# crossing rule forbids. The last flop that is not a first stage moves to
-# the end.
+# crossing rule forbids. The first logic-reset stage of a reset synchronizer
+# samples an asynchronous assertion and counts as a first stage too. The last
+# flop that is not a first stage moves to the end.
 proc scan_first_stage {inst} {
-  return [regexp {(^|\.)stage1($|[^A-Za-z0-9_])} [$inst getName]]
+  return [regexp {(^|\.|\.logic_)stage1($|[^A-Za-z0-9_])} [$inst getName]]
 }
 set chains [lmap chain $chains {
   lassign $chain middle clock order

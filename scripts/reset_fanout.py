@@ -1,0 +1,97 @@
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist_graph import Netlist  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL|ICG|fakeram)\w*")
+CLEARED = re.compile(r"DFFASRHQN\w*")
+
+
+def synchronizer(instance):
+    name = instance.lstrip("\\")
+    match = re.match(r"(.*)\.stage[12]\b", name)
+    return match.group(1) if match else None
+
+
+def endpoints(netlist, instance):
+    # combinational fanout of one flip-flop, up to the next sequential pins or ports
+    found = []
+    seen = set()
+    pending = [net for pin, net in netlist.pins[instance].items() if netlist.driver.get(net) == (instance, pin)]
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if netlist.ports.get(net) == "output":
+            found.append(("port", net, ""))
+        for sink, pin in netlist.sinks.get(net, []):
+            cell = netlist.cells[sink]
+            if SEQUENTIAL.match(cell):
+                found.append((cell, sink, pin))
+                continue
+            for out_pin, out_net in netlist.pins[sink].items():
+                if netlist.driver.get(out_net) == (sink, out_pin):
+                    pending.append(out_net)
+    return found
+
+
+def allowed(source, endpoint):
+    cell, sink, pin = endpoint
+    if cell == "port":
+        return True
+    prefix = synchronizer(source)
+    name = sink.lstrip("\\")
+    if not prefix or not name.startswith(prefix + "."):
+        return False
+    # stage1 feeds stage2, and stage2 the first logic-reset flop
+    if re.match(rf"{re.escape(prefix)}\.stage2\b", name) and pin == "D":
+        return True
+    return bool(re.match(rf"{re.escape(prefix)}\.logic_stage1\b", name)) and pin == "D"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--work", default="build/checks/reset")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    args = parser.parse_args()
+
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    models = work / "cells.v"
+    subprocess.run([sys.executable, str(ROOT / "scripts/cell_models.py"), "--platform", args.platform, str(models)],
+                   check=True)
+    netlist = Netlist(args.netlist, models)
+    if netlist.unknown - {"fakeram_256x64", "fakeram7_256x34"}:
+        sys.exit(f"reset-fanout: FAIL, cells without a model: {sorted(netlist.unknown)[:5]}")
+
+    cleared = sorted(name for name, cell in netlist.cells.items() if CLEARED.match(cell))
+    if not cleared:
+        sys.exit("reset-fanout: FAIL, no flip-flop with an asynchronous reset found")
+
+    wrong = []
+    for source in cleared:
+        if not synchronizer(source):
+            wrong.append((source, ("", "not a reset synchronizer stage", "")))
+            continue
+        for endpoint in endpoints(netlist, source):
+            if not allowed(source, endpoint):
+                wrong.append((source, endpoint))
+
+    print(f"reset-fanout: {len(cleared)} asynchronously reset flip-flops")
+    if wrong:
+        for source, (cell, sink, pin) in wrong[:20]:
+            print(f"  {source.lstrip(chr(92))} reaches {cell} {sink.lstrip(chr(92))} {pin}")
+        sys.exit(f"reset-fanout: FAIL, {len(wrong)} register inputs reached by an asynchronous reset assertion")
+    print("reset-fanout: PASS, asynchronous assertions reach only the next synchronizer stage and output ports")
+
+
+if __name__ == "__main__":
+    main()
