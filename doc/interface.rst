@@ -61,10 +61,10 @@ Sample inputs
 Each stream is an AXI4-Stream slave. A sample is accepted at a rising edge of
 ``sample_clk`` when ``smp_tvalid[s]`` and ``smp_tready[s]`` are high.
 ``smp_tready`` is high in all four streams alike whenever the sample domain and
-the FIFO write sides are out of reset. It falls with ``sample_rst_n`` or
-``core_rst_n`` and stays low until the logic behind it is released, so the
-source waits only in reset. ``smp_tuser[s]``
-marks the first sample of an occasion (the first sample of its cyclic prefix).
+the FIFO write sides are out of reset. It falls at the second or third edge
+after ``sample_rst_n`` or ``core_rst_n`` falls, when the logic behind it enters
+reset, and rises when both are released, so the source waits only in reset.
+``smp_tuser[s]`` marks the first sample of an occasion (the first sample of its cyclic prefix).
 Samples accepted while the block is not running, or on a stream whose
 STREAMS bit is clear, are discarded.
 
@@ -187,11 +187,10 @@ ENABLE = 0 during an occasion                   OKAY; the occasion in progress
                                                 is finished and reported, then
                                                 the core and the sample domain
                                                 stop, in that order
-ENABLE cleared and set again before a domain    a domain that missed the pulse
-has seen it                                     keeps its old configuration and
-                                                stays stopped; the registers
-                                                refuse the next ENABLE = 1 only
-                                                while a RUNNING bit is high
+configuration write or ENABLE = 1 within 16     ERROR; a later one is judged
+cycles of the last CTRL write                   on the RUNNING bits, which by
+                                                then show every domain that saw
+                                                an ENABLE pulse as running
 root write while the core is running or         ERROR, replica store unchanged
 ENABLE is seen high in the core
 root write while the core is in reset, or a     ERROR
@@ -216,12 +215,12 @@ sample-store bank                               written only by the combiner
 energy buffer                                   accumulated by one occasion's
                                                 jobs, then read only by the
                                                 peak unit
-sample_rst_n during traffic                     ``smp_tready`` falls with the
-                                                pin, the FIFOs empty, the
+sample_rst_n during traffic                     ``smp_tready`` falls within
+                                                three edges, the FIFOs empty, the
                                                 occasion being combined is
                                                 aborted and counted
-core_rst_n during traffic                       ``smp_tready`` falls with the
-                                                pin; all core state and the
+core_rst_n during traffic                       ``smp_tready`` falls within
+                                                three edges; all core state and the
                                                 report buffer are cleared
                                                 without a record; CORE_READY
                                                 reads 0

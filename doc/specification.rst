@@ -65,55 +65,49 @@ each period (30, 244 and 75 ps in ``func``, 300 ps in ``shift``) and hold
 uncertainty is 8 ps at every corner.
 
 Every reset pin is active low and enters each domain that uses it through its
-own reset synchronizer, clocked by the receiving domain, which gives two
-resets.
+own reset synchronizer, clocked by the receiving domain. Two flip-flops with
+asynchronous assertion and synchronous release catch the pin, so that a pulse
+shorter than a clock period still resets the domain. Two further flip-flops
+without a reset follow them and give the synchronized reset, which asserts at
+the second or third edge after the pin falls and releases at the fourth edge
+after the pin rises. Every synchronous reset and every port's ready signal in
+the domain comes from it.
 
-* The port reset comes from two flip-flops with asynchronous assertion and
-  synchronous release. It asserts with the pin and stays asserted until the
-  logic reset is released. It reaches no register. It only closes ports and
-  ready bits through gates: ``smp_tready``, ``hreadyout`` in a data phase, and
-  CORE_READY and SAMPLE_READY.
-* The logic reset comes from two further flip-flops without a reset, which
-  follow the second flip-flop of the port reset. It asserts at the second or
-  third edge after the pin falls and releases at the fourth edge after the pin
-  rises. Every synchronous reset in the domain is a logic reset.
-
-The logic reset changes only at a clock edge and its paths are timed like any
-other, so an assertion can never reach some register inputs of a macro's
-address and enables before an edge and others after it. Where this document
-says that a reset is asserted, it means the logic reset, except for the ports
-and ready bits above. In ``test_mode`` the
-synchronizer is bypassed and the pin drives both resets directly. The two
-asynchronous flip-flops per synchronizer are the only flip-flops with an
-asynchronous reset and the only ones outside the scan chains. All other
-flip-flops have a synchronous reset or none.
+The synchronized reset changes only at a clock edge and its paths are timed
+like any other. An assertion therefore never reaches some register inputs of a
+macro's address and enables before an edge and others after it, and a port
+closes at exactly the edge at which the logic behind it enters reset. In
+``test_mode`` the synchronizer is bypassed and the pin drives the synchronized
+reset directly. The two asynchronous flip-flops per synchronizer are the only
+flip-flops with an asynchronous reset and the only ones outside the scan
+chains. Their outputs reach only the next flip-flop of the synchronizer. All
+other flip-flops have a synchronous reset or none.
 
 Nine reset synchronizers exist. They are named here by the reset and the
-receiving domain, and the table lists what their logic resets clear.
+receiving domain.
 
-=========  ==============  ===============================  ==================
-name       pin, domain     logic reset clears               port reset closes
-=========  ==============  ===============================  ==================
-``RS_S``   sample_rst_n,   sample logic, front ends,        ``smp_tready``
-           sample_clk      sample side of every crossing
-``RS_C``   core_rst_n,     FIFO write side, sample side of  ``smp_tready``
-           sample_clk      the core-running synchronizer
-``RS_H``   hresetn,        sample side of the ENABLE
-           sample_clk      synchronizer
-``RC_C``   core_rst_n,     core logic, core side of every
-           core_clk        crossing
-``RC_S``   sample_rst_n,   FIFO read side, abort of the
-           core_clk        occasion being combined
-``RC_H``   hresetn,        core side of the ENABLE,
-           core_clk        root-load and counter crossings
-``RH_H``   hresetn, hclk   registers, AHB data-phase        ``hreadyout``
-                           logic, RUNNING synchronizers
-                           (to 1)
-``RH_C``   core_rst_n,     h side of the root-load and      CORE_READY
-           hclk            counter crossings
-``RH_S``   sample_rst_n,                                    SAMPLE_READY
+=========  ==============  ===========================================
+name       pin, domain     resets
+=========  ==============  ===========================================
+``RS_S``   sample_rst_n,   sample logic, front ends, sample side of
+           sample_clk      every crossing, ``smp_tready``
+``RS_C``   core_rst_n,     FIFO write side, sample side of the
+           sample_clk      core-running synchronizer, ``smp_tready``
+``RS_H``   hresetn,        sample side of the ENABLE synchronizer
+           sample_clk
+``RC_C``   core_rst_n,     core logic, core side of every crossing
+           core_clk
+``RC_S``   sample_rst_n,   FIFO read side, abort of the occasion being
+           core_clk        combined
+``RC_H``   hresetn,        core side of the ENABLE, root-load and
+           core_clk        counter crossings
+``RH_H``   hresetn, hclk   registers, the AHB data-phase logic, and the
+                           RUNNING synchronizers (to 1)
+``RH_C``   core_rst_n,     h side of the root-load and counter
+           hclk            crossings, CORE_READY
+``RH_S``   sample_rst_n,   SAMPLE_READY
            hclk
-=========  ==============  ===============================  ==================
+=========  ==============  ===========================================
 
 Every crossing is reset as a whole: either of its two resets clears both of its
 halves. The RUNNING synchronizers in the hclk domain are the exception. ``RH_H``
@@ -146,10 +140,9 @@ Sample domain
 Sample port
 ~~~~~~~~~~~
 
-``smp_tready[s]`` is high exactly when the port resets of ``RS_S`` and
-``RS_C`` are both released, for all four streams alike. It therefore falls with
-``sample_rst_n`` or ``core_rst_n`` and rises once the sample logic and the FIFO
-write sides are out of reset. A sample of stream ``s`` is accepted at edge
+``smp_tready[s]`` is high exactly when ``RS_S`` and ``RS_C`` are both
+released, for all four streams alike. It therefore falls when the sample logic
+or the FIFO write sides enter reset and rises when both leave it. A sample of stream ``s`` is accepted at edge
 ``k`` when ``smp_tvalid[s]`` and ``smp_tready[s]`` are both high in the cycle
 before edge ``k``. It is processed when the sample domain is active and bit
 ``s`` of its stream mask is set, both as held in the cycle before edge ``k``.
@@ -160,9 +153,9 @@ Sample-domain control
 
 The register ENABLE is synchronized into the sample domain by two flip-flops
 (reset by ``RS_S`` or ``RS_H``), and the core's RUNNING bit by two more (reset
-by ``RS_S`` or ``RS_C``). A third flip-flop keeps the previous ENABLE sample.
+by ``RS_S`` or ``RS_C``).
 
-* A rise of the synchronized ENABLE seen while the domain is not running loads
+* The synchronized ENABLE seen high while the domain is not running loads
   FREQ and STREAMS into the domain's own copies, clears the NCO phase and sets
   the domain's RUNNING bit and its active bit, all at the same edge.
 * If the domain is active in cycle ``t`` and the synchronized ENABLE and the
@@ -170,11 +163,15 @@ by ``RS_S`` or ``RS_C``). A third flip-flop keeps the previous ENABLE sample.
   edge ``t + 1`` and RUNNING at edge ``t + 24``.
 
 The sample domain therefore keeps delivering samples until the core has
-finished its occasion and stopped. The last processed sample is written into
+finished its occasion and stopped. The last decimated sample is written into
 its FIFO by edge ``t + 21``, and the stopped core pops it within three core
-cycles, so no sample or flag of the old run is left in the front ends or the
-FIFOs when the registers see both RUNNING bits low and accept the next
-ENABLE = 1.
+cycles, so no sample of the old run is left in the pipelines or the FIFOs
+when the registers see both RUNNING bits low and accept the next ENABLE = 1.
+A flag whose decimation was left unfinished is cleared by the next start
+(see the CIC decimator). The start is taken from the level of ENABLE, not from a rise, so
+an ENABLE = 1 that reaches the domain while it drains starts it again as soon
+as RUNNING has fallen. This happens when ENABLE is cleared and set again
+before the registers have seen the domain's RUNNING rise.
 
 NCO and mixer
 ~~~~~~~~~~~~~
@@ -218,7 +215,9 @@ decimation. At phase 7 the new ``i3`` feeds the combs::
 
 where the ``_prev`` values are those of the previous phase-7 sample. The CIC
 output carries the occasion flag when its phase-0 sample had ``smp_tuser``
-high.
+high. A start of the sample domain clears the flag of the decimation in
+progress, here and in the FIR, so a flag accepted shortly before a stop never
+reaches the FIFO after the next start.
 
 Compensating FIR
 ~~~~~~~~~~~~~~~~
@@ -580,10 +579,14 @@ core_clk           hclk        RUNNING bits and reset states synchronized;
                                counters copied under a four-phase handshake
 =================  ==========  ============================================
 
-Configuration writes and ENABLE = 1 are refused unless ENABLE is 0 and both
-RUNNING bits are seen low in the hclk domain, so a short ENABLE pulse cannot
-leave the two domains with different settings, and no domain changes its
-configuration during an occasion. Synchronizers are two flip-flops in a
+Configuration writes and ENABLE = 1 are refused unless ENABLE is 0, both
+RUNNING bits are seen low in the hclk domain, and 16 hclk cycles have passed
+since the last CTRL write was written. A domain sees a new ENABLE within three
+of its edges and its RUNNING answer reaches the hclk domain within three hclk
+edges, which is at most 13 hclk cycles for the sample domain. So every domain
+that saw an ENABLE pulse is seen running before the next write is judged, a
+short pulse cannot leave the two domains with different settings, and no
+domain changes its configuration during an occasion. Synchronizers are two flip-flops in a
 wrapper, and no scan chain ends on a first synchronizer stage.
 
 Root load
@@ -626,12 +629,12 @@ Resets of one domain
 =============  ============================================================
 reset          effect
 =============  ============================================================
-sample_rst_n   ``smp_tready`` falls with the pin. Front ends, sample
+sample_rst_n   ``smp_tready`` falls with ``RS_S``. Front ends, sample
                control and both halves of the FIFOs are cleared. The core
                aborts the occasion being combined and counts it as dropped.
                After release, the sample domain sees ENABLE rise and starts
                again with the registers' configuration.
-core_rst_n     ``smp_tready`` falls with the pin, because the FIFO write
+core_rst_n     ``smp_tready`` falls with ``RS_C``, because the FIFO write
                sides are held in reset. The core pipeline, both banks'
                and both buffers' states, the counters, the pending drop
                count, the occasion number and the report buffer are
@@ -661,8 +664,7 @@ masters keep ``htrans`` IDLE while ``hresetn`` is low.
 
 In the data phase:
 
-* While the port reset of ``RH_H`` is asserted, ``hreadyout`` is low in a
-  data phase. A
+* While ``RH_H`` is asserted, ``hreadyout`` is low in a data phase. A
   transfer taken in the first cycles after ``hresetn`` rises therefore waits
   until the registers are out of reset, and then proceeds as below. Outside a
   data phase ``hreadyout`` is high and ``hresp`` is low.
@@ -694,11 +696,12 @@ Write checks:
 =====================  =====================================================
 register               refused (ERROR) when
 =====================  =====================================================
-CTRL, ENABLE = 1       ENABLE is 0 and any RUNNING bit is seen high, or the
-                       configuration is not admissible
+CTRL, ENABLE = 1       ENABLE is 0 and any RUNNING bit is seen high or
+                       fewer than 16 cycles have passed since the last CTRL
+                       write, or the configuration is not admissible
 CTRL, ENABLE = 0       never
-configuration          ENABLE is 1 or any RUNNING bit is seen high
-registers
+configuration          ENABLE is 1, any RUNNING bit is seen high, or fewer
+registers              than 16 cycles have passed since the last CTRL write
 DET_FLOOR              as configuration registers, or the value is 0
 ROOT_DATA_HI           the core is in reset, or the core refuses (running,
                        or ENABLE seen high)

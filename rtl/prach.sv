@@ -143,7 +143,7 @@ module prach #(
   );
 
   // sample domain
-  assign smp_tready = {4{~sample_reset_sample}};
+  assign smp_tready = {4{~sample_reset_sample & ~core_reset_sample}};
 
   prach_sample sample (
     .clk         (sample_clk),

@@ -1,6 +1,7 @@
 module prach_cic (
   input  logic               clk,
   input  logic               rst,
+  input  logic               clear,
   input  logic               in_valid,
   input  logic               in_user,
   input  logic signed [15:0] in_i,
@@ -60,6 +61,8 @@ module prach_cic (
     end else if (in_valid) begin
       count <= phase + 3'd1;
       occasion <= flag;
+    end else if (clear) begin
+      occasion <= 1'b0;
     end
   end
 

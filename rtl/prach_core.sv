@@ -90,7 +90,8 @@ module prach_core #(
   logic             take;
   logic             take_buffer;
   logic             occasion_end;
-  logic [7:0]       record_drops;
+  logic [1:0][7:0]  buffer_number;
+  logic [1:0][7:0]  buffer_drops;
   logic [31:0]      occasions;
   logic [31:0]      dropped;
   logic             room;
@@ -155,7 +156,8 @@ module prach_core #(
     .take           (take),
     .take_buffer    (take_buffer),
     .occasion_end   (occasion_end),
-    .record_drops   (record_drops),
+    .buffer_number  (buffer_number),
+    .buffer_drops   (buffer_drops),
     .occasions      (occasions),
     .dropped        (dropped)
   );
@@ -245,7 +247,8 @@ module prach_core #(
     .peak_root      (peak_root),
     .peak_lag       (peak_lag),
     .peak_data      (peak_data),
-    .record_drops   (record_drops),
+    .buffer_number  (buffer_number),
+    .buffer_drops   (buffer_drops),
     .room           (room),
     .push           (push),
     .record         (record),

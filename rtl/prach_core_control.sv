@@ -62,7 +62,8 @@ module prach_core_control (
   input  logic        take_buffer,
   input  logic        occasion_end,
 
-  output logic [7:0]  record_drops,
+  output logic [1:0][7:0] buffer_number,
+  output logic [1:0][7:0] buffer_drops,
   output logic [31:0] occasions,
   output logic [31:0] dropped
 );
@@ -84,6 +85,11 @@ module prach_core_control (
   logic [1:0] buffer_jobs [2];
   logic [1:0] buffer_aborted;
   logic [1:0] buffer_done;
+
+  logic       drop_start;
+  logic [7:0] number;
+  logic [7:0] pending_drops;
+  logic [7:0] aborted_drops;
 
   logic       stage1_valid;
   logic       stage1_bank;
@@ -276,18 +282,43 @@ module prach_core_control (
     end
   end
 
+  // occasion numbers and pending drops
+  // every flag that starts or drops an occasion takes a number, and a started
+  // occasion takes the drops since the previous start into its buffer
+  assign drop_start = drop & !occasion_abort;
+  assign aborted_drops = buffer_drops[abort_buffer];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      number <= 8'd0;
+      pending_drops <= 8'd0;
+    end else begin
+      if (buffer_claim || drop_start) begin
+        number <= number + 8'd1;
+      end
+      if (buffer_claim) begin
+        pending_drops <= 8'd0;
+      end else if (occasion_abort) begin
+        pending_drops <= (aborted_drops == 8'hff) ? 8'hff : aborted_drops + 8'd1;
+      end else if (drop_start && pending_drops != 8'hff) begin
+        pending_drops <= pending_drops + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_claim) begin
+      buffer_number[buffer_claim_id] <= number;
+      buffer_drops[buffer_claim_id] <= pending_drops;
+    end
+  end
+
   // drop and occasion counters
   always_ff @(posedge clk) begin
     if (rst) begin
-      record_drops <= 8'd0;
       occasions <= 32'd0;
       dropped <= 32'd0;
     end else begin
-      if (occasion_end) begin
-        record_drops <= {7'd0, drop};
-      end else if (drop && record_drops != 8'hff) begin
-        record_drops <= record_drops + 8'd1;
-      end
       if (occasion_end) begin
         occasions <= occasions + 32'd1;
       end

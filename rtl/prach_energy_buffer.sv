@@ -103,13 +103,15 @@ module prach_energy_buffer (
     end
   end
 
-  read_after_pending_write: assert property (@(posedge clk) disable iff (rst)
+  // the logic reset is unknown for the first edges after power-up, and the
+  // checks wait for it as for an asserted one
+  read_after_pending_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read && write_pending |-> root != pending_root || address != pending_lag);
 
-  port_shared: assert property (@(posedge clk) disable iff (rst)
+  port_shared: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(peak_select && |job_enable));
 
-  one_bank: assert property (@(posedge clk) disable iff (rst)
+  one_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(job_enable));
 `endif
 

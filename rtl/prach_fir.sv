@@ -1,6 +1,7 @@
 module prach_fir (
   input  logic               clk,
   input  logic               rst,
+  input  logic               clear,
   input  logic               in_valid,
   input  logic               in_flag,
   input  logic signed [15:0] in_i,
@@ -61,6 +62,8 @@ module prach_fir (
         delay_i[k] <= delay_i[k - 1];
         delay_q[k] <= delay_q[k - 1];
       end
+    end else if (clear) begin
+      first_flag <= 1'b0;
     end
   end
 

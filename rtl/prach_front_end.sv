@@ -1,6 +1,7 @@
 module prach_front_end (
   input  logic               clk,
   input  logic               rst,
+  input  logic               start,
   input  logic               accept,
   input  logic               user,
   input  logic [31:0]        data,
@@ -61,9 +62,12 @@ module prach_front_end (
     .out_q    (mixer_q)
   );
 
+  // a start clears the flag of a decimation left unfinished by the last stop,
+  // so that no flag of the old run reaches the FIFO
   prach_cic cic (
     .clk      (clk),
     .rst      (rst),
+    .clear    (start),
     .in_valid (mixer_valid),
     .in_user  (mixer_user),
     .in_i     (mixer_i),
@@ -78,6 +82,7 @@ module prach_front_end (
   prach_fir fir (
     .clk      (clk),
     .rst      (rst),
+    .clear    (start),
     .in_valid (cic_valid),
     .in_flag  (cic_flag),
     .in_i     (cic_i),

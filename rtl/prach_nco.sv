@@ -1,7 +1,7 @@
 module prach_nco (
   input  logic               clk,
   input  logic               rst,
-  input  logic               running,
+  input  logic               active,
   input  logic               start,
   input  logic [15:0]        freq,
   output logic signed [11:0] cosine,
@@ -15,7 +15,7 @@ module prach_nco (
   always_ff @(posedge clk) begin
     if (rst | start) begin
       phase <= '0;
-    end else if (running) begin
+    end else if (active) begin
       phase <= phase + freq;
     end
   end

@@ -20,7 +20,8 @@ module prach_peak (
   output logic [7:0]  peak_lag,
   input  logic [33:0] peak_data,
 
-  input  logic [7:0]  record_drops,
+  input  logic [1:0][7:0] buffer_number,
+  input  logic [1:0][7:0] buffer_drops,
   input  logic        room,
   output logic        push,
   output logic [63:0] record,
@@ -49,6 +50,7 @@ module prach_peak (
   logic        held_buffer;
   logic [5:0]  index;
   logic [7:0]  occasion;
+  logic [7:0]  drops;
   logic [7:0]  detections;
 
   logic        reading;
@@ -159,7 +161,6 @@ module prach_peak (
       state <= IDLE;
       count <= 9'd0;
       root <= 3'd0;
-      occasion <= 8'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -201,7 +202,6 @@ module prach_peak (
           if (room) begin
             state <= IDLE;
             root <= 3'd0;
-            occasion <= occasion + 8'd1;
           end
         end
         default: begin
@@ -352,9 +352,13 @@ module prach_peak (
   end
 
   // records
+  // the held buffer's tags are static until its end-of-occasion push
+  assign occasion = buffer_number[held_buffer];
+  assign drops = buffer_drops[held_buffer];
+
   always_comb begin
     if (state == FINISH) begin
-      record = {2'b10, 6'd0, record_drops, occasion, detections, 32'd0};
+      record = {2'b10, 6'd0, drops, occasion, detections, 32'd0};
     end else begin
       record = {2'b01, index, zone_lag, occasion, 6'd0, zone_max};
     end

@@ -84,6 +84,8 @@ module prach_registers #(
   logic        core_running_seen;
   logic        sample_running_seen;
   logic        running_seen;
+  logic [4:0]  settle;
+  logic        settling;
   logic        root_acknowledge_seen;
   logic        root_error_sample;
   logic        count_acknowledge_seen;
@@ -120,16 +122,22 @@ module prach_registers #(
   end
 
   // crossings into hclk
-  prach_sync core_running_sync (
+  // the running bits reset to 1, so writes are refused after a fabric reset
+  // until the true states have passed the synchronizers
+  prach_sync #(
+    .RESET_VALUE(1'b1)
+  ) core_running_sync (
     .clk(clk),
-    .rst(rst | core_rst),
+    .rst(rst),
     .d  (core_running),
     .q  (core_running_seen)
   );
 
-  prach_sync sample_running_sync (
+  prach_sync #(
+    .RESET_VALUE(1'b1)
+  ) sample_running_sync (
     .clk(clk),
-    .rst(rst | sample_rst),
+    .rst(rst),
     .d  (sample_running),
     .q  (sample_running_seen)
   );
@@ -149,6 +157,21 @@ module prach_registers #(
   );
 
   assign running_seen = core_running_seen | sample_running_seen;
+
+  // after a CTRL write the domains' answer to the new ENABLE takes up to 13
+  // cycles to come back through the RUNNING synchronizers, so writes that
+  // depend on RUNNING wait 16
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= 5'd0;
+    end else if (accepted & (taken_index == AddressCtrl)) begin
+      settle <= 5'd16;
+    end else if (settling) begin
+      settle <= settle - 5'd1;
+    end
+  end
+
+  assign settling = (settle != 5'd0);
 
   // the error bit is static while the acknowledge is high, and the acknowledge
   // is seen two edges after it rises, so a plain sample of the bit is settled
@@ -178,8 +201,8 @@ module prach_registers #(
   assign configuration = (taken_index >= AddressOccasion) & (taken_index <= AddressDetFloor);
   assign decode_error = ~taken_mapped | ~taken_word | (taken_write & read_only);
 
-  assign refuse_always = configuration & (enable | running_seen);
-  assign refuse_if_set = (taken_index == AddressCtrl) & ((~enable & running_seen) | ~admissible);
+  assign refuse_always = configuration & (enable | running_seen | settling);
+  assign refuse_if_set = (taken_index == AddressCtrl) & ((~enable & (running_seen | settling)) | ~admissible);
   assign refuse_if_zero = (taken_index == AddressDetFloor);
   assign refused = refuse_always | (refuse_if_set & hwdata[0]) | (refuse_if_zero & (hwdata == 32'd0));
 

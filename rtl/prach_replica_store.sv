@@ -61,7 +61,9 @@ module prach_replica_store (
   assign sample = read_valid ? read_word[16 * read_position +: 16] : 16'd0;
 
 `ifndef SYNTHESIS
-  write_while_reading: assert property (@(posedge clk) disable iff (rst) !(root_write && read));
+  // the logic reset is unknown for the first edges after power-up, and the
+  // checks wait for it as for an asserted one
+  write_while_reading: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(root_write && read));
 `endif
 
 endmodule

@@ -7,6 +7,8 @@ module prach_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic logic_stage1;
+  logic logic_stage2;
 
   // asynchronous assertion, release on the second edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -19,7 +21,14 @@ module prach_reset_sync (
     end
   end
 
+  // stage2 falls between edges, so two more flops bring it into the clock and
+  // the reset seen by the logic changes only at an edge
+  always_ff @(posedge clk) begin
+    logic_stage1 <= stage2;
+    logic_stage2 <= logic_stage1;
+  end
+
   // the pin drives the reset directly in test mode
-  assign rst = test_mode ? !rst_n : !stage2;
+  assign rst = test_mode ? !rst_n : !logic_stage2;
 
 endmodule

@@ -16,6 +16,7 @@ module prach_sample (
   output logic [3:0][32:0]  fifo_data
 );
 
+  logic               active;
   logic               start;
   logic [15:0]        freq;
   logic [3:0]         streams;
@@ -32,6 +33,7 @@ module prach_sample (
     .cfg_freq    (cfg_freq),
     .cfg_streams (cfg_streams),
     .running     (running),
+    .active      (active),
     .start       (start),
     .freq        (freq),
     .streams     (streams)
@@ -40,7 +42,7 @@ module prach_sample (
   prach_nco nco (
     .clk    (clk),
     .rst    (rst),
-    .running(running),
+    .active (active),
     .start  (start),
     .freq   (freq),
     .cosine (cosine),
@@ -56,7 +58,7 @@ module prach_sample (
     // dropped from the mask by a new start still completes its last output
     prach_clock_gate gate (
       .clk        (clk),
-      .enable     (streams[s] | rst | busy),
+      .enable     (streams[s] | rst | start | busy),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
@@ -64,7 +66,8 @@ module prach_sample (
     prach_front_end front_end (
       .clk      (gated_clk),
       .rst      (rst),
-      .accept   (smp_tvalid[s] & running & streams[s]),
+      .start    (start),
+      .accept   (smp_tvalid[s] & ~core_rst & active & streams[s]),
       .user     (smp_tuser[s]),
       .data     (smp_tdata[32 * s +: 32]),
       .cosine   (cosine),

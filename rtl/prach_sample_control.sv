@@ -8,14 +8,16 @@ module prach_sample_control (
   input  logic [15:0] cfg_freq,
   input  logic [3:0]  cfg_streams,
   output logic        running,
+  output logic        active,
   output logic        start,
   output logic [15:0] freq,
   output logic [3:0]  streams
 );
 
-  logic enable_seen;
-  logic enable_previous;
-  logic core_running_seen;
+  logic       enable_seen;
+  logic       core_running_seen;
+  logic       stop;
+  logic [4:0] drain;
 
   // enable and core running crossings
   prach_sync enable_sync (
@@ -32,23 +34,40 @@ module prach_sample_control (
     .q  (core_running_seen)
   );
 
+  // start and stop
+  // the start is taken from the level, so an enable that arrives during the
+  // drain starts the domain again once running has fallen
+  assign start = enable_seen & ~running;
+  assign stop = active & ~enable_seen & ~core_running_seen;
+
   always_ff @(posedge clk) begin
-    if (rst | fabric_rst) begin
-      enable_previous <= 1'b0;
-    end else begin
-      enable_previous <= enable_seen;
+    if (rst) begin
+      active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (stop) begin
+      active <= 1'b0;
     end
   end
 
-  // start and stop
-  assign start = enable_seen & ~enable_previous & ~running;
+  // running stays set for 23 edges after active falls, until the last sample
+  // has left the front ends and its FIFO has been emptied by the stopped core
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain <= 5'd0;
+    end else if (stop) begin
+      drain <= 5'd23;
+    end else if (drain != 5'd0) begin
+      drain <= drain - 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
-    end else if (~enable_seen & ~core_running_seen) begin
+    end else if (drain == 5'd1) begin
       running <= 1'b0;
     end
   end

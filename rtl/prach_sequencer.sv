@@ -260,10 +260,12 @@ module prach_sequencer #(
   end
 
 `ifndef SYNTHESIS
-  start_when_free: assert property (@(posedge clk) disable iff (rst)
+  // the logic reset is unknown for the first edges after power-up, and the
+  // checks wait for it as for an asserted one
+  start_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     job_start |-> !active || job_end);
 
-  job_settings: assert property (@(posedge clk) disable iff (rst)
+  job_settings: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     job_start |-> job_streams != 4'd0 && job_roots >= 4'd1 && job_roots <= 4'd8 && job_scale <= 4'd8);
 `endif
 

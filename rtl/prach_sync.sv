@@ -1,4 +1,6 @@
-module prach_sync (
+module prach_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst,
   input  logic d,
@@ -10,8 +12,8 @@ module prach_sync (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
     end else begin
       stage1 <= d;
       stage2 <= stage1;

@@ -612,7 +612,7 @@ def check_scan(report, layout):
         clocks = {netlist.clock_of(inst) for inst in members}
         if len(clocks) != 1 or not clocks <= set(CLOCKS):
             faults.append(f"chain {index} has clocks {sorted(str(clock) for clock in clocks)}")
-        if members and re.search(r"(^|\.)stage1($|[^A-Za-z0-9_])", plain(members[-1])):
+        if members and re.search(r"(^|\.|\.logic_)stage1($|[^A-Za-z0-9_])", plain(members[-1])):
             faults.append(f"chain {index} ends on the synchronizer first stage {plain(members[-1])}")
         chains.append((index, end, sorted(str(clock) for clock in clocks), len(members)))
     missed = len(scan_flops) - len(visited)
