@@ -187,9 +187,9 @@ ENABLE = 0 during an occasion                   OKAY; the occasion in progress
                                                 is finished and reported, then
                                                 the core and the sample domain
                                                 stop, in that order
-configuration write or ENABLE = 1 within 16     ERROR; a later one is judged
-cycles of the last CTRL write                   on the RUNNING bits, which by
-                                                then show every domain that saw
+configuration write, or ENABLE = 1 while        ERROR; a later one is judged
+ENABLE is 0, within 16 cycles of the last       on the RUNNING bits, which by
+CTRL write                                      then show every domain that saw
                                                 an ENABLE pulse as running
 root write while the core is running or         ERROR, replica store unchanged
 ENABLE is seen high in the core
