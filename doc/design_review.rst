@@ -183,3 +183,88 @@ are kept in the same form.
      - None. The chains stay in one domain, the fabric chain is shorter, and
        the longest chain sets the shift time. The miss is listed as pending.
      - the floorplan check's chain balance, listed as open
+
+Second review
+-------------
+
+A second review of the plan, with the design as built, found five more
+cases. Each was first shown on the design as it stood, by a bench run or by
+the reset fan-out check, and then fixed in the specification, the model and
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - medium
+     - ENABLE is cleared half way through an occasion. The sample domain
+       already ran on until the core's RUNNING fell, so both domains finished
+       the occasion. A flag still in the front ends when they stopped could
+       still reach the FIFO after the core had stopped, and a core restarted
+       at once took it as the start of an occasion.
+     - The sample domain stops processing first and keeps RUNNING for 23
+       more edges, until its pipelines and FIFOs are empty, and a start
+       clears the flag of an unfinished decimation. It starts on the level
+       of ENABLE, so a restart during the drain is not lost, and writes
+       that depend on RUNNING wait 16 hclk cycles after a CTRL write, until
+       every domain that saw a pulse is seen running.
+     - ``enable_toggle`` (ENABLE cleared after one of two
+       repetitions, flags 2, 7 and 15 sample cycles before a stop, ENABLE
+       pulses and the 16-cycle wait); on the old design a flag 15 cycles
+       ahead started a false occasion
+   * - S2
+     - high
+     - With the report link held, occasion 1 in the peak unit and occasion 2
+       complete, occasions 3 and 4 are dropped and 5 is accepted. The drops
+       were counted in the next record pushed, so records 1, 2 and 5
+       carried 2, 0 and 0, and a scheduler placed the records in the wrong
+       occasions.
+     - Every start flag takes an occasion number, dropped ones included. A
+       started occasion carries its number and the drops since the previous
+       started occasion with its energy buffer, so the records carry 0, 0
+       and 2 and the numbers show the gap.
+     - ``backpressure`` (drop counts 0, 0 and 2 with numbers
+       0, 1 and 4) and ``overrun`` (an abort followed by a drop); both
+       failed on the old design
+   * - S3
+     - high
+     - A fabric reset pulse while the core correlates. The hclk-side RUNNING
+       synchronizers were cleared, so a configuration write and ENABLE = 1 in
+       the first cycles after the reset were accepted while the core still
+       ran. The core ignored the rise and went on with its old
+       configuration.
+     - The hclk-side RUNNING synchronizers are set to 1 by the fabric reset
+       and touched by no other reset. Writes are refused until both domains
+       have stopped.
+     - ``reset_fabric`` (configuration and ENABLE = 1 written
+       in the first cycle after the reset get ERROR); the old design
+       answered OKAY
+   * - S4
+     - high
+     - A core reset falls just before the edge that loads a replica-store
+       address. The asynchronous assertion reached the synchronous-reset
+       registers between edges and untimed, so some address bits could take
+       the reset and the write enable not, which overwrites another root.
+     - Two flip-flops without a reset follow each reset synchronizer, and
+       every synchronous reset and port ready comes from them, so the reset
+       changes only at an edge and is timed.
+     - the reset fan-out check, which found 4,271 register
+       inputs reached on the routed netlist of R12 and none on L15, and
+       the sign-off timing of the reset paths (F15)
+   * - S5
+     - medium
+     - A core reset alone for 10 us. ``smp_tready`` stayed high while the
+       FIFO write sides were in reset, so about 1,229 samples a stream were
+       accepted and lost, and an occasion whose flag was among them was
+       neither reported nor counted.
+     - ``smp_tready`` is also low while the core reset, synchronized into
+       the sample domain, is asserted.
+     - ``reset_core`` (no sample accepted during a 10 us core
+       reset, and the held flagged sample reported after it); the old
+       design accepted 1,229 samples a stream

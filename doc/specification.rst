@@ -780,6 +780,31 @@ Signals route on M1 to M7. M8 and M9 carry power, and the M9 straps are the
 block's supply pins. Static IR drop stays within 3% per rail with 3 mW per
 256x64 and 2 mW per 256x34 added at 1 GHz.
 
+Power grid
+~~~~~~~~~~
+
+The macros draw nine tenths of the current, and the energy rows about
+12.3 uA/um2, 2.5 times the block's mean. For a strap fed at both ends the
+drop is about ``q L^2 r / 8``, so the pitches keep every span short over the
+rows:
+
+==========  ========  ========  ============================================
+layer       width     pitch     role
+==========  ========  ========  ============================================
+M1, M2      0.018 um  rows      cell rails
+M5          0.12 um   10.8 um   over the rows, plus one pair in each macro
+                                channel
+M5          0.12 um   2.16 um   over each macro, four straps a net on every
+                                bank's M4 pins
+M6          0.288 um  10.8 um   joins M5 and M7
+M7          0.544 um  10.8 um   no bank more than 5.4 um from a pair
+M8          1.6 um    10.8 um   M7 spans of 5.4 um at most
+M9          1.6 um    21.6 um   supply pins, M8 spans of 21.6 um
+==========  ========  ========  ============================================
+
+The terms add to an estimate of about 11 mV (1.6%) at the worst bank. Vias
+above M6 keep the cut pitches that the rule deck needs.
+
 RTL freeze
 ----------
 

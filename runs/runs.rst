@@ -109,6 +109,60 @@ macros over the core.
      - 
      - 
      - 122.7 mW, IR drop 6.29%
+   * - B4
+     - ``4ef2b75``
+     - bench with the second review's checks on the old RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs fail
+   * - P12g
+     - ``890e08a``
+     - S12 routed with the new power grid, IR on the bench of ``4ef2b75``
+     - +20.9 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - IR drop 1.40%, 122.6 mW
+   * - S15
+     - ``e8b81ef``
+     - synthesis after the second review
+     - -22 ps (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 54,817 cells, 17,773 um2
+   * - L15
+     - ``890e08a``
+     - routed, 12 lanes
+     - +25.6 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - die 235.44 x 158.49 um, 54%
+   * - E15
+     - ``890e08a``
+     - early sign-off on the placed DEF of L15
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F15
+     - ``890e08a``
+     - whole sign-off on L15, SIGNOFF PASS
+     - +36.1 ps
+     - 0
+     - +9.3 ps
+     - 
+     - 0
+     - 59,669 cells, 54.3%, 122.8 mW, IR drop 1.40%
 
 Records
 -------
@@ -119,3 +173,8 @@ Records
 * ``runs/signoff_12.rst``: R12, F12 and G12, the routed layout, the first
   whole sign-off and the netlist simulation, power and IR drop after the
   bench fix.
+* ``runs/review_cases.rst``: B4 and the bench after the fixes of the second
+  review.
+* ``runs/power_grid.rst``: G12 and P12g, the IR drop and the new grid.
+* ``runs/signoff_15.rst``: S15, L15, E15 and F15, the first whole sign-off
+  that passed.

@@ -1,0 +1,15 @@
+name,figure,value
+prach,bench_group_cycles,195479
+prach,cell_area_um2,8913.77
+prach,core_area_um2,35631.8
+prach,die_area_um2,37314.9
+prach,excepted_endpoints,18496
+prach,exceptions,10
+prach,hold_slack_ns,0.009292
+prach,max_delays_ns,21.638
+prach,period_ns,1
+prach,power_mw,122.766
+prach,setup_slack_ns,0.036074
+prach,synth_cells,54795
+prach,timed_endpoints,41488
+prach,wire_length_um,321379
