@@ -1,6 +1,10 @@
 import re
+import subprocess
+import sys
 from collections import defaultdict
 from pathlib import Path
+
+MODELS_SCRIPT = Path(__file__).resolve().parent / "cell_models.py"
 
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", re.S)
@@ -88,3 +92,10 @@ class Netlist:
                 self.driver[net] = (name, pin)
             else:
                 self.sinks[net].append((name, pin))
+
+
+def load(path, work, platform):
+    # cell models from the kit, then the netlist read against them
+    models = Path(work) / "cells.v"
+    subprocess.run([sys.executable, str(MODELS_SCRIPT), "--platform", platform, str(models)], check=True)
+    return Netlist(path, models), models

@@ -1,14 +1,12 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_graph import Netlist  # noqa: E402
+from netlist_graph import load  # noqa: E402
 
-ROOT = Path(__file__).resolve().parent.parent
 SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL|ICG|fakeram)\w*")
 CLEARED = re.compile(r"DFFASRHQN\w*")
 
@@ -63,12 +61,11 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     args = parser.parse_args()
 
+    if not args.platform:
+        sys.exit("reset-fanout: FAIL, no platform folder, set PLATFORM_DIR or --platform")
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    models = work / "cells.v"
-    subprocess.run([sys.executable, str(ROOT / "scripts/cell_models.py"), "--platform", args.platform, str(models)],
-                   check=True)
-    netlist = Netlist(args.netlist, models)
+    netlist, _ = load(args.netlist, work, args.platform)
     if netlist.unknown - {"fakeram_256x64", "fakeram7_256x34"}:
         sys.exit(f"reset-fanout: FAIL, cells without a model: {sorted(netlist.unknown)[:5]}")
 

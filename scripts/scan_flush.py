@@ -8,7 +8,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_graph import Netlist  # noqa: E402
+from netlist_graph import load  # noqa: E402
 
 CHAINS = 16
 ROOT = Path(__file__).resolve().parent.parent
@@ -140,10 +140,7 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    models = work / "cells.v"
-    subprocess.run([sys.executable, str(ROOT / "scripts/cell_models.py"), "--platform", args.platform, str(models)],
-                   check=True)
-    netlist = Netlist(args.netlist, models)
+    netlist, models = load(args.netlist, work, args.platform)
     if netlist.unknown:
         sys.exit(f"scan_flush: FAIL, cells without a model: {' '.join(sorted(netlist.unknown))}")
     chains, problems = trace_chains(netlist)
