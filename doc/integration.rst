@@ -39,9 +39,11 @@ Clocks and resets
 -----------------
 
 The three clocks are asynchronous to each other and to every other clock of
-the accelerator. Each reset may be asserted asynchronously at any time and
-must be released with its clock running for at least two cycles before the
-first transfer is expected to complete. A reset of one domain alone is
+the accelerator. Each reset may be asserted asynchronously at any time, and a
+pulse shorter than a clock period is still caught. The clocks must run while
+a reset is low, because the reset reaches the logic of each domain at the
+second or third edge of its clock after the pin falls, and leaves it at the
+fourth edge after the pin rises. Ports close and open at those same edges. A reset of one domain alone is
 allowed during traffic, and its effects are listed in the specification's
 section on resets of one domain.
 
@@ -106,7 +108,8 @@ Floorplan and power
 The block is a rectangle of about 3:2 with its pins on the edges named above.
 A 20 x 20 um area at the north-east corner is kept free of cells and of wires
 below M8, for the die's process monitor. Signals use M1 to M7. The M8 and M9
-straps carry VDD and VSS, and the M9 straps are the block's supply pins, which
-the top must connect to its own grid along their whole length. The block's
-own static IR drop is given in the run records, and the top's share of the 3%
-limit must leave room for it.
+straps carry VDD and VSS, and the M9 straps, 11 a rail at a 21.6 um pitch,
+are the block's supply pins, which the top must connect to its own grid along
+their whole length. Fed so, the block's own static IR drop is 1.40% on VDD
+and 1.31% on VSS (run F15), and the top's share of the 3% limit must leave
+room for it.
