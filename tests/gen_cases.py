@@ -323,6 +323,7 @@ def main():
                        Preamble(0, 6 * 32 + 16, 400.0), Preamble(1, 3 * 32 + 19, 550.0)],
              noise_rms=60.0, seed=5),
         Wave("tone", [Preamble(1, 5 * 32 + 13, 700.0)], freq=592),
+        Wave("lag0", [Preamble(0, 0, 700.0)]),
         Wave("zero", zero=True),
         Wave("lsb", lsb_noise=True, seed=7),
         Wave("dc", dc=True),
@@ -342,8 +343,12 @@ def main():
         single("tag2_small", "tag2", 4, 9),
         single("tag3_small", "tag3", 6, 20),
         single("single_s1", "single", 3, 14, streams=0x2),
+        single("single_s2", "single", 3, 14, streams=0x4),
         single("single_all", "single", 3, 14, streams=0xF),
         single("tone_small", "tone", 13, 13, roots=2, streams=0x2, freq=592),
+        # the peak sits on lag 0 of root 0 and holds 54% of S_tot, and with the noise threshold at half of S_tot and the
+        # detection threshold at its maximum it is reported only while S_tot stays below twice its energy
+        single("lag0_small", "lag0", 0, 0, th_noise=0x8000, th_det=0xFFFF),
         Config("pair_two", "pair", roots=2, streams=0x3,
                expect={"detections": [(1, 15), (13, 11)]}),
         Config("zones_two", "zones", roots=2, streams=0xF, scale=4,
