@@ -163,6 +163,15 @@ macros over the core.
      - 
      - 0
      - 59,669 cells, 54.3%, 122.8 mW, IR drop 1.40%
+   * - M16
+     - ``da60d20``
+     - bench and mutants on the RTL, netlist simulation on L15
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 27 of 30 and 18 of 20, gatesim 24 of 24
 
 Records
 -------
@@ -173,8 +182,8 @@ Records
 * ``runs/signoff_12.rst``: R12, F12 and G12, the routed layout, the first
   whole sign-off and the netlist simulation, power and IR drop after the
   bench fix.
-* ``runs/review_cases.rst``: B4 and the bench after the fixes of the second
-  review.
+* ``runs/review_cases.rst``: B4, the bench after the fixes of the second
+  review, and M16.
 * ``runs/power_grid.rst``: G12 and P12g, the IR drop and the new grid.
 * ``runs/signoff_15.rst``: S15, L15, E15 and F15, the first whole sign-off
   that passed.
