@@ -73,6 +73,6 @@ On ``5acc6b6`` the bench passed with no model mismatch
 coverage of 99.63% of lines and 99.22% of branches, and mutants 26 of 30
 overall and 16 of 20 in control logic. The reset fan-out check passed on the
 synthesized netlist S15 and on the routed netlist L15. Three checks added
-on ``da60d20`` catch three of the survivors, which brings mutants to 27 of 30
+on ``5071062`` catch three of the survivors, which brings mutants to 27 of 30
 and 18 of 20, and the netlist simulation of both netlists of L15 passed with
 that bench (24 of 24). The remaining survivors are listed in the README.

@@ -164,7 +164,7 @@ macros over the core.
      - 0
      - 59,669 cells, 54.3%, 122.8 mW, IR drop 1.40%
    * - M16
-     - ``da60d20``
+     - ``5071062``
      - bench and mutants on the RTL, netlist simulation on L15
      - 
      - 
