@@ -811,4 +811,6 @@ RTL freeze
 The RTL was frozen at commit ``69f6e54``, which set LANES to 12, once the
 bench, coverage, mutants and the first routed layout had passed on it. A
 later change to ``rtl/`` needs a reason from a report, a review or a failing
-test, and its commit message names that reason.
+test, and its commit message names that reason. The findings of the second
+review of the plan (S1 to S5 of the design review) changed it at
+``e8b81ef``.
