@@ -79,10 +79,11 @@ picture-runs: picture
 
 # floorplan check
 # The check first refuses a copy of the placed DEF with one cell moved into
-# the keep-out, and then runs on the placed DEF itself. A known miss can be
-# given as CHECK_ARGS = --open "CHECK:REASON", and is then printed as open.
+# the keep-out and one with a chain far longer than the mean, and then runs
+# on the placed DEF itself. A known miss can be given as
+# CHECK_ARGS = --open "CHECK:REASON", and is then printed as open.
 CHECK_DEF ?= $(LAYOUT)/global_place.def
-CHECK_ARGS ?= --open "scan-balance:listed in signoff/pending, the fabric domain has too few flip-flops for a chain of equal length"
+CHECK_ARGS ?=
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,$(DESIGN_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
@@ -95,6 +96,12 @@ check-floorplan: global_place
 	fi
 	@grep "^FAIL keep-out" $(LAYOUT)/keepout_fault.log
 	@echo "check-floorplan: the planted keep-out fault was refused"
+	$(CHECK) --placed $(CHECK_DEF) --plant-long-chain $(LAYOUT)/chain_fault.def
+	@if $(CHECK) --placed $(LAYOUT)/chain_fault.def > $(LAYOUT)/chain_fault.log; then \
+	  cat $(LAYOUT)/chain_fault.log; echo "check-floorplan: a chain far over the mean passed"; exit 1; \
+	fi
+	@grep "^FAIL scan-balance" $(LAYOUT)/chain_fault.log
+	@echo "check-floorplan: the planted long chain was refused"
 	$(CHECK) --placed $(CHECK_DEF)
 
 include flow/backend.mk

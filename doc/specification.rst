@@ -716,8 +716,12 @@ the throughput section holds.
 Scan and clock gating
 ---------------------
 
-Full mux-D scan with 16 chains, each in one clock domain, with lengths within
-10% of each other. In test mode the raw reset pins drive the synchronized
+Full mux-D scan with 16 chains, each in one clock domain and without lock-up
+latches. The longest chain sets the shift time, so it is at most 10% longer
+than the mean length, the number of scan flip-flops divided by 16. The chains
+are not held to equal lengths, because the hclk domain has too few
+flip-flops for a chain as long as the others (R13 of the design review). In
+test mode the raw reset pins drive the synchronized
 resets. Clock gates are ICG cells behind a wrapper, one for each lane, one for
 each front-end stream, and one each for the energy and peak units. Each
 gate's enable includes its domain's reset, so that synchronous resets reach

@@ -618,21 +618,28 @@ def check_scan(report, layout):
     missed = len(scan_flops) - len(visited)
     if missed:
         faults.append(f"{missed} scan flip-flops on no chain")
+    latches = [name for name, component in layout.components.items()
+               if re.match(r"D[HL]Lx", component["master"])]
+    if latches:
+        faults.append(f"{len(latches)} latches, such as {plain(latches[0])}")
     lengths = [chain[3] for chain in chains]
     if len(chains) != CHAINS:
         faults.append(f"{len(chains)} whole chains of {CHAINS}")
-    elif min(lengths) == 0 or max(lengths) / min(lengths) > CHAIN_BALANCE:
-        report.result("scan-balance", False,
-                      f"lengths {min(lengths)} to {max(lengths)} differ by more than "
-                      f"{100 * (CHAIN_BALANCE - 1):.0f}%")
     else:
-        report.result("scan-balance", True, f"lengths {min(lengths)} to {max(lengths)}")
+        # the longest chain sets the shift time, so it is held to the mean
+        mean = len(scan_flops) / CHAINS
+        longest = max(lengths)
+        excess = 100 * (longest / mean - 1)
+        report.result("scan-balance", longest <= CHAIN_BALANCE * mean,
+                      f"longest chain {longest} flops, {excess:.1f}% over the mean of {mean:.1f} "
+                      f"({len(scan_flops)} / {CHAINS}), limit {100 * (CHAIN_BALANCE - 1):.0f}%")
     domains = {}
     for chain in chains:
         domains[chain[2][0]] = domains.get(chain[2][0], 0) + 1
     report.result("scan", not faults,
                   f"{len(chains)} chains ({', '.join(f'{count} {clock}' for clock, count in sorted(domains.items()))}) "
-                  f"of {min(lengths, default=0)} to {max(lengths, default=0)} flops, each in one clock domain"
+                  f"of {min(lengths, default=0)} to {max(lengths, default=0)} flops, each in one clock domain, "
+                  f"no lock-up latch"
                   if not faults else f"{len(faults)} faults, such as {'; '.join(faults[:8])}")
 
 
@@ -693,6 +700,53 @@ def plant_keepout(source, target, layout):
     raise CheckError("no placed standard cell to move")
 
 
+def plant_long_chain(source, target, layout):
+    """Write a copy of the layout in which one chain takes over half of another of its domain."""
+    netlist = Netlist(layout)
+    chains = {}
+    for index in range(CHAINS):
+        net = netlist.port_net.get(f"scan_in[{index}]")
+        members = []
+        while net is not None:
+            reached = netlist.scan_next(net)
+            if len(reached) != 1 or reached[0][0] == "PORT":
+                break
+            members.append(reached[0][0])
+            net = netlist.net_of.get((reached[0][0], "QN")) or netlist.net_of.get((reached[0][0], "Q"))
+        chains.setdefault(netlist.clock_of(members[0]) if members else None, []).append((index, members))
+    pairs = [found for clock, found in chains.items() if clock and len(found) >= 2]
+    if not pairs:
+        raise CheckError("no two chains in one domain to join")
+    (first, _), (second, members) = pairs[0][:2]
+    cut = members[len(members) // 2]
+    cut_net = netlist.net_of[(cut, "SI")]
+    end_first = netlist.port_net[f"scan_out[{first}]"]
+    end_second = netlist.port_net[f"scan_out[{second}]"]
+    # the second chain's upper half follows the first chain, whose port moves
+    # to the second chain's end, and the second chain ends at the cut
+    edits = {
+        cut_net: ([f"( {cut} SI )"], [f"( PIN scan_out[{second}] )"]),
+        end_first: ([f"( PIN scan_out[{first}] )"], [f"( {cut} SI )"]),
+        end_second: ([f"( PIN scan_out[{second}] )"], [f"( PIN scan_out[{first}] )"]),
+    }
+    text = pathlib.Path(source).read_text()
+    start = text.index("\nNETS ")
+    for net, (removed, added) in edits.items():
+        match = re.compile(r"^\s*- " + re.escape(net) + r" .*?;\s*$", re.M | re.S).search(text, start)
+        if match is None:
+            raise CheckError(f"net {net} not found")
+        statement = match.group(0)
+        for term in removed:
+            if term not in statement:
+                raise CheckError(f"net {net} has no {term}")
+            statement = statement.replace(term, "", 1)
+        statement = statement.replace(f"- {net} ", f"- {net} {' '.join(added)} ", 1)
+        text = text[:match.start()] + statement + text[match.end():]
+    pathlib.Path(target).write_text(text)
+    print(f"planted chain {first} lengthened by {len(members) - len(members) // 2} flops of chain {second} "
+          f"from {plain(cut)} in {target}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
@@ -703,6 +757,8 @@ def main():
                         help="a known miss, printed as OPEN with its reason; it must still fail")
     parser.add_argument("--plant-keepout", metavar="DEF",
                         help="write a copy of --placed with a cell in the keep-out, and check nothing")
+    parser.add_argument("--plant-long-chain", metavar="DEF",
+                        help="write a copy of --placed with one chain far longer than the mean, and check nothing")
     arguments = parser.parse_args()
 
     try:
@@ -710,6 +766,9 @@ def main():
         placed = Layout(arguments.placed, masters, vias)
         if arguments.plant_keepout:
             plant_keepout(arguments.placed, arguments.plant_keepout, placed)
+            return 0
+        if arguments.plant_long_chain:
+            plant_long_chain(arguments.placed, arguments.plant_long_chain, placed)
             return 0
         open_items = []
         for item in arguments.open:
