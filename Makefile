@@ -142,6 +142,9 @@ own-checks: backend
 	tail -n 4 $(LAYOUT)/final_units.txt
 	$(CHECK) --placed $(LAYOUT)/final.def
 
+# SIGNOFF_FLAGS takes --record or --release for a closure or release run
+SIGNOFF_FLAGS ?=
 signoff: backend
-	$(SIGNOFF) run signoff/prach.toml -D synth=$(SYNTH) -D layout=$(LAYOUT) -j 8 --out build/signoff/prach; \
+	$(SIGNOFF) run signoff/prach.toml -D synth=$(SYNTH) -D layout=$(LAYOUT) -j 8 $(SIGNOFF_FLAGS) \
+	  --out build/signoff/prach; \
 	status=$$?; $(MAKE) own-checks && exit $$status
