@@ -19,7 +19,7 @@ export LAYOUT_DIR := $(LAYOUT)
 
 .DEFAULT_GOAL := ci-flow
 
-.PHONY: setup synth floorplan pdn global_place detail_place picture picture-runs check-floorplan ci-flow ci own-checks signoff
+.PHONY: setup synth floorplan pdn global_place detail_place picture picture-runs check-floorplan ci-flow ci own-checks check-withdrawn signoff
 
 # stages by content
 # A stage runs again only when the md5 of its inputs and script differs
@@ -136,11 +136,22 @@ own-checks: backend
 	$(MAKE) scan-flush NETLIST=$(FINAL_NETLIST)
 	$(MAKE) x-check NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-fanout NETLIST=$(FINAL_NETLIST)
-	scripts/check_withdrawn.sh $(SYNTH)/prach.v $(FINAL_NETLIST)
+	$(MAKE) check-withdrawn
 	$(PYTHON) scripts/cell_counts.py $(FINAL_NETLIST) --slvt-limit 28 \
 	  $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $(LAYOUT)/final_units.txt
 	tail -n 4 $(LAYOUT)/final_units.txt
 	$(CHECK) --placed $(LAYOUT)/final.def
+
+# withdrawn memory
+# The check first refuses a copy of the synthesized netlist with one
+# instance of the withdrawn memory added, then runs on both netlists.
+check-withdrawn:
+	sed -e '0,/^endmodule/s//  fakeram7_2048x39 planted_withdrawn ();\nendmodule/' $(SYNTH)/prach.v > $(LAYOUT)/withdrawn_fault.v
+	@if scripts/check_withdrawn.sh $(LAYOUT)/withdrawn_fault.v; then \
+	  echo "check-withdrawn: a netlist with the withdrawn memory passed"; exit 1; \
+	fi
+	@echo "check-withdrawn: the planted instance was refused"
+	scripts/check_withdrawn.sh $(SYNTH)/prach.v $(FINAL_NETLIST)
 
 # SIGNOFF_FLAGS takes --record or --release for a closure or release run
 SIGNOFF_FLAGS ?=

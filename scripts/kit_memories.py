@@ -38,6 +38,8 @@ def main():
     withdrawn = sorted(name for name in released if name in WITHDRAWN)
     for name in withdrawn:
         del released[name]
+        print(f"kit_memories: dropped {name} from the kit's list, since the memory release withdraws it")
+    print(f"kit_memories: {len(released)} memories left in the kit's list: {' '.join(released)}")
 
     wrong = [name for name in arguments.memories if name in WITHDRAWN]
     if wrong:
