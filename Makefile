@@ -66,16 +66,19 @@ DETAIL_PLACE_INPUTS = $(LAYOUT)/global_place.odb flow/detail_place.tcl $(TIMING_
 detail_place: global_place
 	$(call stage,detail_place,$(LAYOUT)/placed.odb,$(DETAIL_PLACE_INPUTS),$(PNR) flow/detail_place.tcl)
 
-# layout picture
-# The router draws no picture, so the open tool's viewer renders the
-# placed DEF off screen.
-PICTURE_COMMAND = PICTURE_DEF=$(LAYOUT)/placed.def PICTURE=$(LAYOUT)/placed.png \
-  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
+# floorplan picture
+# OpenROAD finds the unit of every cell, the macros, the keep-out and the
+# pins in the DEF, and KLayout draws them. picture-final in flow/backend.mk
+# draws the final layout in the same way.
+PICTURE_INPUTS = flow/picture.tcl flow/picture.py $(MEMORIES)
+picture_command = PICTURE_DEF=$(1).def PICTURE_UNITS=$(1)_floorplan.tsv $(OPENROAD) -no_splash -exit flow/picture.tcl && \
+  $(PYTHON) flow/picture.py --units $(1)_floorplan.tsv --output $(1)_floorplan.png
 picture: detail_place
-	$(call stage,picture,$(LAYOUT)/placed.png,$(LAYOUT)/placed.def flow/picture.tcl,$(PICTURE_COMMAND))
+	$(call stage,picture,$(LAYOUT)/placed_floorplan.png,$(LAYOUT)/placed.def $(PICTURE_INPUTS),$(call picture_command,$(LAYOUT)/placed))
 
-picture-runs: picture
-	cp $(LAYOUT)/placed.png runs/prach_placed.png
+# The README shows the final layout's picture, which this target copies.
+picture-runs: picture-final
+	cp $(LAYOUT)/final_floorplan.png runs/prach_floorplan.png
 
 # floorplan check
 # The check first refuses a copy of the placed DEF with one cell moved into

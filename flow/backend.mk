@@ -9,7 +9,7 @@ CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 BACKEND_TIMING = flow/scenes.tcl $(TIMING_INPUTS)
 
-.PHONY: cts global_route route finish gds views views_ss views_tt views_ff views_abstract picture-routed eco backend
+.PHONY: cts global_route route finish gds views views_ss views_tt views_ff views_abstract picture-routed picture-final eco backend
 
 # clock trees, repair and routing
 CTS_INPUTS = $(LAYOUT)/placed.odb flow/cts.tcl tools/clock_tree.tcl $(BACKEND_TIMING)
@@ -54,7 +54,10 @@ PICTURE_ROUTED_COMMAND = PICTURE_DEF=$(LAYOUT)/final.def PICTURE=$(LAYOUT)/final
 picture-routed: finish
 	$(call stage,picture_routed,$(LAYOUT)/final.png,$(LAYOUT)/final.def flow/routed_picture.tcl,$(PICTURE_ROUTED_COMMAND))
 
-backend: gds views picture-routed
+picture-final: finish
+	$(call stage,picture_final,$(LAYOUT)/final_floorplan.png,$(LAYOUT)/final.def $(PICTURE_INPUTS),$(call picture_command,$(LAYOUT)/final))
+
+backend: gds views picture-routed picture-final
 
 # engineering change on the final layout
 # Runs whenever it is asked for and replaces final.odb, final.def and

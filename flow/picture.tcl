@@ -10,10 +10,232 @@ foreach lef $memory_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, macros, pins and the keep-out
-# The supply grid would hide the cells, so only its top straps are shown.
-save_image -width 1000 \
-  -display_option {Layers/* false} \
-  -display_option {Layers/M9 true} \
-  -display_option {Misc/Instances/Names false} \
-  $::env(PICTURE)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set output [open $::env(PICTURE_UNITS) w]
+
+proc microns {box} {
+  global dbu
+  format "%.3f\t%.3f\t%.3f\t%.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
+}
+
+set die [$block getDieArea]
+puts $output "die\t[microns $die]"
+
+# units by instance name
+# Units are listed in data-flow order, and the first pattern that matches a
+# name wins.
+set units {
+  {front ends}       {^sample\.}
+  FIFOs              {^stream\\?\[}
+  combiner           {^core\.combiner\.}
+  {correlator lanes} {^core\.correlator\.g_lane}
+  energy             {^core\.correlator\.(u_energy|g_buffer)}
+  peak               {^core\.peak\.}
+  report             {^core\.report\.}
+  registers          {^registers\.}
+}
+
+# Synthesis names registers and a few other cells by their hierarchy and
+# numbers the rest (_123_). Cells that the flow inserted later, such as
+# repair and clock buffers, have a name without a hierarchy.
+proc kind_of {name} {
+  if {[regexp {^_\d+_$} $name]} {
+    return numbered
+  }
+  if {[string first . $name] < 0} {
+    return inserted
+  }
+  return named
+}
+
+proc unit_of {name} {
+  foreach {unit pattern} $::units {
+    if {[regexp $pattern $name]} {
+      return $unit
+    }
+  }
+  return other
+}
+
+set logic {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    lappend logic $inst
+  }
+}
+
+# units of numbered cells
+# A numbered cell takes the unit of the nearest named cell or macro that
+# its output reaches, searched backwards from all of them at once. The
+# search passes through inserted cells, which count as other all the same.
+foreach inst $logic {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        set driver([$net getName]) $inst
+      }
+    }
+  }
+}
+
+set frontier {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW BLOCK} && [kind_of $name] eq "named"} {
+    set owner($name) [unit_of $name]
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    set unit $owner([$inst getName])
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![info exists driver([$net getName])]} {
+        continue
+      }
+      set source $driver([$net getName])
+      set source_name [$source getName]
+      if {![info exists owner($source_name)]} {
+        set owner($source_name) $unit
+        lappend next $source
+      }
+    }
+  }
+  set frontier $next
+}
+
+# cells by unit
+set counts {}
+foreach {unit pattern} [concat $units {other {}}] {
+  puts $output "unit\t$unit"
+  dict set counts $unit 0
+}
+set unreached 0
+foreach inst $logic {
+  set name [$inst getName]
+  if {[kind_of $name] eq "inserted"} {
+    set unit other
+  } elseif {[info exists owner($name)]} {
+    set unit $owner($name)
+  } else {
+    set unit other
+    incr unreached
+  }
+  dict incr counts $unit
+  puts $output "cell\t$unit\t[microns [$inst getBBox]]"
+}
+puts "cells by unit"
+dict for {unit count} $counts {
+  if {$count == 0} {
+    error "no cell found for unit $unit"
+  }
+  puts [format "  %-18s %6d" $unit $count]
+}
+puts [format "  %-18s %6d" total [llength $logic]]
+puts "numbered cells that reach no named cell or macro, counted as other: $unreached"
+
+# macros by master and name
+# Energy buffer A is the one whose path above its banks sorts first.
+set macro_groups {}
+set buffers {}
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  incr macros
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 {
+      if {[string match -nocase *replica* $name]} {
+        dict lappend macro_groups {replica store} $inst
+      } else {
+        dict lappend macro_groups {sample store} $inst
+      }
+    }
+    fakeram7_256x34 {
+      if {![regexp {^(.*)\[\d+\\?\][^\[]*$} $name -> parent]} {
+        error "energy buffer bank $name has no bank index"
+      }
+      dict lappend buffers $parent $inst
+    }
+  }
+}
+set parents [lsort -dictionary [dict keys $buffers]]
+if {[llength $parents] != 2} {
+  error "energy buffer banks under [llength $parents] paths, not 2: $parents"
+}
+dict set macro_groups {energy buffer A} [dict get $buffers [lindex $parents 0]]
+dict set macro_groups {energy buffer B} [dict get $buffers [lindex $parents 1]]
+
+set grouped 0
+foreach {group size} {{sample store} 4 {replica store} 2 {energy buffer A} 8 {energy buffer B} 8} {
+  set found 0
+  if {[dict exists $macro_groups $group]} {
+    set found [llength [dict get $macro_groups $group]]
+  }
+  if {$found != $size} {
+    error "$group has $found macros, not $size"
+  }
+  foreach inst [dict get $macro_groups $group] {
+    puts $output "macro\t$group\t[microns [$inst getBBox]]"
+  }
+  puts "$group: $size x [[[lindex [dict get $macro_groups $group] 0] getMaster] getName]"
+  incr grouped $size
+}
+if {$grouped != $macros} {
+  error "[expr {$macros - $grouped}] of $macros macros are in no group"
+}
+
+# keep-out
+set keepouts 0
+foreach blockage [$block getBlockages] {
+  puts $output "keepout\t[microns [$blockage getBBox]]"
+  puts "placement blockage at [join [microns [$blockage getBBox]]] um"
+  incr keepouts
+}
+if {$keepouts == 0} {
+  error "no placement blockage"
+}
+
+# pins by interface
+# Each pin is given with the die edge nearest to it.
+set die_left [expr {[$die xMin] / $dbu}]
+set die_bottom [expr {[$die yMin] / $dbu}]
+set die_right [expr {[$die xMax] / $dbu}]
+set die_top [expr {[$die yMax] / $dbu}]
+set interfaces {
+  samples   {^smp_}
+  AHB-Lite  {^h(addr|wdata|rdata|write|size|trans|sel|ready|readyout|resp|clk|resetn)\M}
+  report    {^rpt_}
+}
+foreach {interface pattern} $interfaces {
+  set edges {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp $pattern [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set distances [list west [expr {$x - $die_left}] east [expr {$die_right - $x}] \
+      south [expr {$y - $die_bottom}] north [expr {$die_top - $y}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    dict incr edges $edge
+    puts $output [format "pin\t%s\t%s\t%.3f\t%.3f" $interface $edge $x $y]
+  }
+  if {[dict size $edges] == 0} {
+    error "no pin matches $pattern for $interface"
+  }
+  puts "$interface pins by edge: $edges"
+}
+
+close $output
