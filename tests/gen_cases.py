@@ -102,6 +102,7 @@ class Config:
     det_floor: int = 1000
     freq: int = 0
     replica: int = None
+    first_sample: bool = False
     expect: dict = field(default_factory=dict)
 
 
@@ -242,6 +243,22 @@ def peaks(cfg, buffer):
     return found
 
 
+def check_first_sample(cfg):
+    # at a scale of 0 a first decimated sample other than zero stays so in 8 bits, and each such value on I or Q of
+    # any one stream must give a detection
+    assert cfg.scale == 0, f"{cfg.name}: the first sample check needs a scale of 0"
+    for component in range(2):
+        for value in range(-128, 128):
+            if value == 0:
+                continue
+            x = [np.zeros(GRID, np.int64), np.zeros(GRID, np.int64)]
+            x[component][0] = value
+            buffer = np.zeros((cfg.roots, GRID), object)
+            for root in range(cfg.roots):
+                buffer[root] = [int(v) for v in correlate(x[0], x[1], root, cfg.replica)]
+            assert peaks(cfg, buffer), f"{cfg.name}: a first sample of {value} on {'IQ'[component]} reports nothing"
+
+
 def record(index, advance, zmax):
     return (1 << 62) | ((index & 0x3F) << 56) | ((advance & 0xFF) << 48) | zmax
 
@@ -289,6 +306,8 @@ def write_expect(cfg, wi, wq):
     expected = cfg.expect.get("detections")
     if expected is not None:
         assert detected == expected, f"{cfg.name}: detections {detected}, intended {expected}"
+    if cfg.first_sample:
+        check_first_sample(cfg)
 
     words = [
         cfg.reps | cfg.groups << 4 | cfg.roots << 8 | cfg.cp << 16,
@@ -356,6 +375,10 @@ def main():
         Config("zero_small", "zero", roots=2, streams=0xF, scale=0, det_floor=1,
                expect={"detections": []}),
         Config("lsb_small", "lsb", roots=2, streams=0xF, scale=0, det_floor=1),
+        # silence played from a cleared filter with a prefix of 0, at thresholds where any first sample other than zero
+        # reports, so that filter history left by a sample reset shows as a detection
+        Config("zero_reset", "zero", roots=1, cp=0, streams=0xF, scale=0, th_det=0, det_floor=1,
+               first_sample=True, expect={"detections": []}),
         single("overrun_tag0", "tag0", 0, 12, roots=2, streams=0xF),
         single("overrun_tag1", "tag1", 2, 17, roots=2, streams=0xF),
         single("overrun_tag2", "tag2", 4, 9, roots=2, streams=0xF),
