@@ -245,7 +245,12 @@ on I and Q separately, with
 
 The decimated sample carries the flag when either of its two CIC outputs did.
 The phase counters, integrators, combs and delay line are cleared by ``RS_S``
-only, so the filter history runs across occasions.
+only, so the filter history runs across occasions. ``RS_S`` clears them, and
+every decimated sample still in the front end, at its first edge, so a reset
+of a single cycle (possible only in ``test_mode``) leaves the same state as a
+long one. The first decimated sample after a sample reset is therefore
+computed as if every earlier CIC output were zero, and no decimated sample
+or flag from before the reset reaches the FIFO.
 
 The decimated sample whose last input sample was accepted at edge ``k`` is
 written into the FIFO at edge ``k + 20``. The front end is a fixed-latency
@@ -815,6 +820,102 @@ M9          1.6 um    21.6 um   supply pins, M8 spans of 21.6 um
 
 The terms add to an estimate of about 11 mV (1.6%) at the worst bank. Vias
 above M6 keep the cut pitches that the rule deck needs.
+
+Verification
+------------
+
+The testbench (``tb/prach_tb.sv``) drives the block and the reference model
+(``model/``) with the same inputs and compares ``rpt_valid``, ``rpt_data``,
+``smp_tready``, ``hreadyout``, ``hresp`` and the read data of every transfer
+in every cycle of their clocks. The reference model is a behavioural model
+of this specification. It computes the arithmetic directly, schedules the
+core's jobs, drains and peak reads from the edge equations above and keeps
+one memory per energy buffer, so it shares no structure with the RTL. Each
+run also compares its reports with the expectations that
+``tests/gen_cases.py`` computes from this specification's arithmetic, and
+checks the rules of the report stream itself: the drop count against the gap
+in the occasion numbers, the order of the records and the counters read over
+AHB-Lite. A run passes when it prints ``BENCH PASS`` with no mismatch.
+
+================  ==========================================================
+run               contents
+================  ==========================================================
+workload          four streams, eight roots, six repetitions, two occasions
+                  back to back, and ``group_cycles``
+group_sizes       one group of two to five repetitions with the sample clock
+                  phase stepped, and five groups of one that saturate every
+                  lag
+refused_config    AHB-Lite errors and waits, unused bits, refused writes and
+                  inadmissible configurations, root loading, two groups of
+                  six sustained, and writes refused while running
+silence           all-zero input, noise of one LSB, full-scale squares under
+                  the NCO, and a peak on lag 0
+multi_preamble    several preambles and zones, streams that join later or
+                  lag, FIFO discards, and the report link held
+enable_toggle     the 16-cycle wait after a CTRL write, short ENABLE pulses,
+                  and stops in mid-occasion and with a flag in the front end
+reset_sample      sample resets in an occasion and between a flag and its
+                  decimated sample, one-cycle sample resets in ``test_mode``
+                  at every edge between a flagged decimation's last input
+                  sample and its FIFO write (each stream alone), and silence
+                  played from the filter state that such a reset leaves
+reset_core        core resets during a job, during root writes and with a
+                  flag waiting at the port, and a one-cycle core reset in
+                  ``test_mode`` at a hand-over
+reset_fabric      fabric resets while an occasion is combined and correlated,
+                  and transfers taken in the first cycle after them
+backpressure      the report link held across occasions, drops up to the
+                  occasion-number wrap (occasion 1 reported, 254 dropped,
+                  occasion 256 reported as 0) and past the saturation of the
+                  drop count, and a random ready
+overrun           occasions too close together, dropped and aborted as the
+                  resource rules predict
+sample_phase      the sample clock phase stepped against ``core_clk``, and a
+                  tone moved to DC by the NCO
+================  ==========================================================
+
+Coverage and mutants are measured by the sign-off command on the RTL with
+all runs together. The figures below are from run M17 (see the run records).
+
+==========================  =================================  ==========
+figure                      value                              limit
+==========================  =================================  ==========
+line coverage               99.63% (1,359 of 1,364)            90%
+branch coverage             99.35% (761 of 766)                90%
+mutants, all modules        27 of 30 caught                    26
+mutants, control logic      20 of 20 caught                    14
+simulated time, all runs    4,737 us
+==========================  =================================  ==========
+
+Three mutants of the draw survive. Each is equivalent at 12 lanes, as
+argued below from the RTL, and each proof was left undecided by the sign-off
+command.
+
+* ``buffer`` of ``prach_sequencer.sv`` inverted. The register's output is
+  inverted and its hold path reloads that output, so the register toggles at
+  every edge without a load and shows the loaded value exactly at the cycles
+  an odd number of edges after the load. It is read only at the end of a
+  pass, ``k * PASS_CYCLES + PASS_CYCLES - 1`` cycles after its load at the
+  job start, and ``PASS_CYCLES`` is 268, so every read is an odd number of
+  cycles after the load. With an odd ``LANES`` the mutant would show.
+* The clock gate of stream 0's front end with its enable stuck at 1. The gate
+  is closed only in a cycle in which the stream is disabled, no reset or
+  start is present and the front end is not busy. In such a cycle every
+  register of the front end either loads a valid bit that is already 0 or
+  loads only under a valid, a start or a reset that is low, so the open
+  clock reloads every register with its own value.
+* The test enable of lane 3's clock gate stuck at 1. The lane is then clocked
+  between jobs. Its input registers load the zeros that the broadcast holds
+  between passes, its products stay 0, its accumulators add 0, and its
+  holding registers load only under the drain controls, which are low. Its
+  replica register copies lane 2's held value, which lane 4 does not load
+  while gated. The next pass's pre-roll shifts ``LANES`` replica samples
+  through every lane before the pass's first product is accumulated, so the
+  lane starts every pass in the same state as with the gate.
+
+The testbench holds ``scan_en`` at 0 and raises ``test_mode`` only for the
+one-cycle resets. The scan chains are checked by the own scan shift, and the
+reset bypass by the one-cycle resets and the sign-off crossing entries.
 
 RTL freeze
 ----------
