@@ -172,6 +172,15 @@ macros over the core.
      - 
      - 
      - mutants 27 of 30 and 18 of 20, gatesim 24 of 24
+   * - M17
+     - ``3982b1d``
+     - bench, coverage and mutants on the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 27 of 30 and 20 of 20, coverage 99.63% lines and 99.35% branches
 
 Records
 -------
@@ -187,3 +196,5 @@ Records
 * ``runs/power_grid.rst``: G12 and P12g, the IR drop and the new grid.
 * ``runs/signoff_15.rst``: S15, L15, E15 and F15, the first whole sign-off
   that passed.
+* ``runs/mutants_17.rst``: M17, bench checks for the FIR reset mutants and
+  the occasion-number wrap.
