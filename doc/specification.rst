@@ -826,14 +826,13 @@ Verification
 
 The testbench (``tb/prach_tb.sv``) drives the block and the reference model
 (``model/``) with the same inputs and compares ``rpt_valid``, ``rpt_data``,
-``smp_tready``, ``hreadyout``, ``hresp`` and the read data of every transfer
-in every cycle of their clocks. The reference model is a behavioural model
-of this specification. It computes the arithmetic directly, schedules the
-core's jobs, drains and peak reads from the edge equations above and keeps
-one memory per energy buffer, so it shares no structure with the RTL. Each
-run also compares its reports with the expectations that
-``tests/gen_cases.py`` computes from this specification's arithmetic, and
-checks the rules of the report stream itself: the drop count against the gap
+``smp_tready``, ``hreadyout``, ``hresp`` and the data of every read in every
+cycle of their clocks. The reference model is a behavioural model of this
+specification. It computes the arithmetic directly, without the RTL's
+pipelines, schedules the core's jobs, drains and peak reads from the edge
+equations above, and keeps one memory per energy buffer. Each run also
+compares its reports with the expectations that ``tests/gen_cases.py``
+computes from this specification's arithmetic, and checks the rules of the report stream itself: the drop count against the gap
 in the occasion numbers, the order of the records and the counters read over
 AHB-Lite. A run passes when it prints ``BENCH PASS`` with no mismatch.
 
