@@ -30,7 +30,7 @@ reset leaves the same state as a long one (section Compensating FIR).
 Checks added
 ------------
 
-Both checks are in the ``reset_sample`` run (``f774090``).
+Both checks are in the ``reset_sample`` run (``0d32a54``).
 
 * One-cycle sample resets in ``test_mode`` at each of the 19 edges between
   the last input sample of a flagged decimation and its FIFO write, with
@@ -49,7 +49,7 @@ Both checks are in the ``reset_sample`` run (``f774090``).
 
 Both checks also compare every port with the model in every cycle.
 
-The ``backpressure`` run (``3982b1d``) now drops 254 occasions instead of 2
+The ``backpressure`` run (``d451c94``) now drops 254 occasions instead of 2
 while the report link is held. Occasion 1 is reported, 2 to 255 are dropped,
 and the next reported occasion carries number 0 with a drop count of 254.
 The bench checks the number and the gap across the wrap, and the model
@@ -91,7 +91,7 @@ items and 3 of 3 coverage items. ``--only mutants -j 4`` (folder
 ``build/signoff/mut-after``) passed with the same draw as before.
 
 ===========================  ======================  ======================
-figure                       before (``f501bed``)    after (``3982b1d``)
+figure                       before (``f501bed``)    after (``d451c94``)
 ===========================  ======================  ======================
 mutants, all modules         27 of 30                27 of 30
 mutants, control logic       18 of 20                20 of 20

@@ -173,7 +173,7 @@ macros over the core.
      - 
      - mutants 27 of 30 and 18 of 20, gatesim 24 of 24
    * - M17
-     - ``3982b1d``
+     - ``d451c94``
      - bench, coverage and mutants on the RTL
      - 
      - 
