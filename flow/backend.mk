@@ -9,7 +9,7 @@ CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 BACKEND_TIMING = flow/scenes.tcl $(TIMING_INPUTS)
 
-.PHONY: cts global_route route finish gds views views_ss views_tt views_ff views_abstract picture-routed picture-final eco backend
+.PHONY: cts global_route route finish gds views views_ss views_tt views_ff views_abstract views_gds picture-routed picture-final eco backend
 
 # clock trees, repair and routing
 CTS_INPUTS = $(LAYOUT)/placed.odb flow/cts.tcl tools/clock_tree.tcl $(BACKEND_TIMING)
@@ -46,7 +46,10 @@ views_ss views_tt views_ff: views_%: finish
 views_abstract: finish
 	$(call stage,views_abstract,$(VIEWS)/prach.lef,$(VIEW_INPUTS) flow/views.tcl,$(PNR) flow/views.tcl)
 
-views: views_ss views_tt views_ff views_abstract
+views_gds: gds
+	$(call stage,views_gds,$(VIEWS)/prach.gds,$(LAYOUT)/final.gds,cp $(LAYOUT)/final.gds $(VIEWS)/prach.gds)
+
+views: views_ss views_tt views_ff views_abstract views_gds
 
 # layout picture
 PICTURE_ROUTED_COMMAND = PICTURE_DEF=$(LAYOUT)/final.def PICTURE=$(LAYOUT)/final.png \
