@@ -25,6 +25,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views/prach_$corner.spef
+
+# nets without metal
+# The extraction writes no net that has no wire, which leaves out the
+# unused outputs of some cells (the full adders' CON). A net with its
+# driver alone is added with no capacitance, so that the level above finds
+# every net of the netlist annotated. A net with loads and no wire would be
+# an open, and is left out so that the read-back still shows it.
+proc spef_name {name} {
+  regsub -all {([^A-Za-z0-9_])} $name {\\\1}
+}
+set spef [open $views/prach_$corner.spef a]
+set added 0
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  if {[$net getSigType] ne "SIGNAL" || [llength $iterms] != 1 || [llength [$net getBTerms]] != 0
+      || [$net getWire] ne "NULL" || ![[lindex $iterms 0] isOutputSignal]} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  puts $spef "\n*D_NET [spef_name [$net getName]] 0\n*CONN\n*I [spef_name [$inst getName]]:[[$iterm getMTerm] getName] O *D [[$inst getMaster] getName]\n*END"
+  incr added
+}
+close $spef
+puts "nets with a driver alone: $added"
 read_spef $views/prach_$corner.spef
 
 # constraints without the driving cell
