@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import sys
+
+EDGE_ORDER = ("west", "north", "east", "south", "inside")
+
+
+class CheckError(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_lef(path, macro):
+    text = pathlib.Path(path).read_text()
+    body = re.search(rf"^MACRO {re.escape(macro)}\s*\n(.*?)^END {re.escape(macro)}\b", text, re.S | re.M)
+    if not body:
+        raise CheckError(f"{path}: no MACRO {macro}")
+    body = body.group(1)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+    if not size:
+        raise CheckError(f"{path}: no SIZE")
+    pins = {}
+    for match in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", body, re.S | re.M):
+        name = plain(match.group(1))
+        direction = re.search(r"DIRECTION (\w+)", match.group(2))
+        use = re.search(r"USE (\w+)", match.group(2))
+        shapes = []
+        layer = None
+        for line in match.group(2).splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                if layer is None or len(words) < 5:
+                    raise CheckError(f"{path}: pin {name}: unreadable line '{line.strip()}'")
+                shapes.append((layer,) + tuple(float(value) for value in words[-4:]))
+            elif words[0] not in ("DIRECTION", "USE", "SHAPE", "PORT", "END", "CLASS", "ANTENNAGATEAREA",
+                                  "ANTENNADIFFAREA", "ANTENNAPARTIALMETALAREA", "ANTENNAMODEL"):
+                raise CheckError(f"{path}: pin {name}: unreadable line '{line.strip()}'")
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    if not pins:
+        raise CheckError(f"{path}: no PIN in {macro}")
+    return (float(size.group(1)), float(size.group(2))), pins
+
+
+def orient(x, y, orientation):
+    return {
+        "N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+        "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x),
+    }[orientation]
+
+
+def read_def(path):
+    text = pathlib.Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.S | re.M)
+    if not units or not die or not section:
+        raise CheckError(f"{path}: no UNITS, DIEAREA or PINS")
+    dbu = int(units.group(1))
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    statements = [part.strip() for part in re.split(r";\s*\n", section.group(2)) if part.strip()]
+    if len(statements) != int(section.group(1)):
+        raise CheckError(f"{path}: PINS says {section.group(1)} and holds {len(statements)}")
+    pins = {}
+    for statement in statements:
+        words = statement.split()
+        if words[0] != "-":
+            raise CheckError(f"{path}: unreadable pin '{statement[:60]}'")
+        name = plain(words[1])
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        use = re.search(r"\+ USE (\w+)", statement)
+        shapes = []
+        ports = re.split(r"\+ PORT\b", statement)
+        for port in ports[1:] if len(ports) > 1 else ports:
+            placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            rects = re.findall(r"\+ LAYER (\S+)(?: \+ \w+ \d+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            if not placed or not rects:
+                raise CheckError(f"{path}: pin {name} has a port without a placed shape")
+            origin_x, origin_y, orientation = int(placed.group(1)), int(placed.group(2)), placed.group(3)
+            for layer, *corners in rects:
+                ax, ay = orient(int(corners[0]), int(corners[1]), orientation)
+                bx, by = orient(int(corners[2]), int(corners[3]), orientation)
+                shapes.append((layer,
+                               (origin_x + min(ax, bx) - x0) / dbu, (origin_y + min(ay, by) - y0) / dbu,
+                               (origin_x + max(ax, bx) - x0) / dbu, (origin_y + max(ay, by) - y0) / dbu))
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    return ((x1 - x0) / dbu, (y1 - y0) / dbu), pins, 1.0 / dbu
+
+
+def edge(shapes, size, tolerance):
+    width, height = size
+    found = set()
+    for _, x1, y1, x2, y2 in shapes:
+        if abs(x1) <= tolerance:
+            found.add("west")
+        if abs(x2 - width) <= tolerance:
+            found.add("east")
+        if abs(y1) <= tolerance:
+            found.add("south")
+        if abs(y2 - height) <= tolerance:
+            found.add("north")
+    return "/".join(sorted(found)) if found else "inside"
+
+
+def key(shapes, step):
+    return sorted((shape[0],) + tuple(round(value / step) for value in shape[1:]) for shape in shapes)
+
+
+def compare(lef_path, def_path, macro):
+    lef_size, lef_pins = read_lef(lef_path, macro)
+    def_size, def_pins, step = read_def(def_path)
+    tolerance = step / 2
+    faults = []
+    if any(abs(a - b) > tolerance for a, b in zip(lef_size, def_size)):
+        faults.append(f"size {lef_size[0]} x {lef_size[1]} um, the layout's die is {def_size[0]} x {def_size[1]} um")
+    for name in sorted(set(def_pins) - set(lef_pins)):
+        faults.append(f"pin {name} of the layout is missing")
+    for name in sorted(set(lef_pins) - set(def_pins)):
+        faults.append(f"pin {name} is not in the layout")
+    edges = {}
+    for name in sorted(set(lef_pins) & set(def_pins)):
+        lef_pin, def_pin = lef_pins[name], def_pins[name]
+        if lef_pin["direction"] != def_pin["direction"]:
+            faults.append(f"pin {name}: direction {lef_pin['direction']}, layout {def_pin['direction']}")
+        lef_layers = sorted({shape[0] for shape in lef_pin["shapes"]})
+        def_layers = sorted({shape[0] for shape in def_pin["shapes"]})
+        if lef_layers != def_layers:
+            faults.append(f"pin {name}: layers {' '.join(lef_layers)}, layout {' '.join(def_layers)}")
+        lef_edge = edge(lef_pin["shapes"], lef_size, tolerance)
+        def_edge = edge(def_pin["shapes"], def_size, tolerance)
+        if lef_edge != def_edge:
+            faults.append(f"pin {name}: on edge {lef_edge}, layout {def_edge}")
+        elif key(lef_pin["shapes"], step) != key(def_pin["shapes"], step):
+            lef_first, def_first = min(lef_pin["shapes"]), min(def_pin["shapes"])
+            faults.append(f"pin {name}: at ({lef_first[1]:g}, {lef_first[2]:g}) um on {lef_first[0]}, "
+                          f"layout at ({def_first[1]:g}, {def_first[2]:g}) um on {def_first[0]}")
+        if def_pin["use"] == "SIGNAL":
+            edges[def_edge] = edges.get(def_edge, 0) + 1
+    return lef_size, lef_pins, edges, faults
+
+
+def damage(lef_path, output, kind, macro):
+    text = pathlib.Path(lef_path).read_text()
+    size, pins = read_lef(lef_path, macro)
+    name = sorted(pin for pin, value in pins.items() if value["use"] == "SIGNAL")[0]
+    pattern = re.compile(rf"^(\s*PIN {re.escape(name)}\s*\n)(.*?)(^\s*END {re.escape(name)}\s*$)", re.S | re.M)
+    block = pattern.search(text)
+    if kind == "rename":
+        renamed = block.group(1).replace(name, name + "_renamed") + block.group(2) \
+            + block.group(3).replace(name, name + "_renamed")
+        text = text[:block.start()] + renamed + text[block.end():]
+        print(f"damaged copy: pin {name} renamed {name}_renamed")
+    else:
+        side = edge(pins[name]["shapes"], size, 0.0005)
+        shift_x, shift_y = (1.08, 0.0) if side in ("north", "south") else (0.0, 1.08)
+
+        def moved(match):
+            x1, y1, x2, y2 = (float(value) for value in match.groups())
+            return f"RECT {x1 + shift_x:.4f} {y1 + shift_y:.4f} {x2 + shift_x:.4f} {y2 + shift_y:.4f}"
+        body = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", moved, block.group(2))
+        text = text[:block.start()] + block.group(1) + body + block.group(3) + text[block.end():]
+        print(f"damaged copy: pin {name} moved {shift_x + shift_y} um along the {side} edge")
+    pathlib.Path(output).write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="compare the LEF abstract with the final DEF")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--macro", default="prach")
+    parser.add_argument("--damage", choices=("move", "rename"), help="write a damaged copy of the LEF and stop")
+    parser.add_argument("--output", help="the damaged copy")
+    args = parser.parse_args()
+
+    try:
+        if args.damage:
+            damage(args.lef, args.output, args.damage, args.macro)
+            return 0
+        size, pins, edges, faults = compare(args.lef, args.def_path, args.macro)
+    except (CheckError, OSError, ValueError) as error:
+        print(f"FAIL abstract: {error}")
+        return 1
+
+    signal = sum(1 for pin in pins.values() if pin["use"] == "SIGNAL")
+    print(f"abstract {args.lef}: {size[0]} x {size[1]} um, {signal} signal pins, "
+          f"{len(pins) - signal} supply pins")
+    print("signal pins by edge: " + ", ".join(f"{side} {edges[side]}" for side in EDGE_ORDER if side in edges))
+    for fault in faults:
+        print(f"FAIL abstract: {fault}")
+    if faults:
+        return 1
+    print("PASS abstract: size, pin names, directions, layers, edges and shapes match the layout")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
