@@ -26,3 +26,50 @@ x-check:
 reset-fanout:
 	@test -f $(CHECK_NETLIST) || { echo "reset-fanout: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/reset_fanout.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/reset
+
+# hand-off views against the layout
+# Each check first refuses a damaged copy of its view and must name the
+# damage, then runs on the view itself. All four run, and the target fails
+# after them if any did.
+VIEWS_CHECK = build/views_check
+VIEW_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MEMORIES=$(MEMORIES)
+CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --def $(LAYOUT)/final.def
+CHECK_SDC = $(VIEW_CHECK_ENV) $(PYTHON) scripts/check_sdc.py --netlist $(VIEWS)/prach.v \
+  --shift $(VIEWS)/prach_shift.sdc --work $(VIEWS_CHECK)
+CHECK_SPEF = $(VIEW_CHECK_ENV) $(PYTHON) scripts/check_spef.py --netlist $(VIEWS)/prach.v --work $(VIEWS_CHECK)
+CHECK_MODEL = $(VIEW_CHECK_ENV) $(PYTHON) scripts/check_model.py --views $(VIEWS) \
+  --sdc constraints/prach_func.sdc --work $(VIEWS_CHECK) --jobs $(THREADS)
+CHECK_MODEL_PIN = hready
+
+# name, command on the damaged copy, line that the refusal must hold
+define refused
+	@if $(2) > $(VIEWS_CHECK)/$(1).log 2>&1; then \
+	  cat $(VIEWS_CHECK)/$(1).log; echo "check-views: the $(1) copy passed"; exit 1; \
+	fi
+	@grep -F "$(3)" $(VIEWS_CHECK)/$(1).log || \
+	  { cat $(VIEWS_CHECK)/$(1).log; echo "check-views: the $(1) copy failed for another reason"; exit 1; }
+endef
+
+.PHONY: check-views
+check-views: views
+	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	$(CHECK_ABSTRACT) --lef $(VIEWS)/prach.lef --damage move --output $(VIEWS_CHECK)/prach_moved.lef
+	$(call refused,moved_pin,$(CHECK_ABSTRACT) --lef $(VIEWS_CHECK)/prach_moved.lef,FAIL abstract: pin)
+	$(CHECK_ABSTRACT) --lef $(VIEWS)/prach.lef --damage rename --output $(VIEWS_CHECK)/prach_renamed.lef
+	$(call refused,renamed_pin,$(CHECK_ABSTRACT) --lef $(VIEWS_CHECK)/prach_renamed.lef,is not in the layout)
+	$(CHECK_SDC) --func $(VIEWS)/prach_func.sdc --damage $(VIEWS_CHECK)/prach_func_renamed.sdc
+	$(call refused,renamed_port,$(CHECK_SDC) --func $(VIEWS_CHECK)/prach_func_renamed.sdc,not found)
+	$(CHECK_SPEF) --spef ss=$(VIEWS)/prach_ss.spef --damage $(VIEWS_CHECK)/prach_ss_cut.spef
+	$(call refused,removed_net,$(CHECK_SPEF) --spef ss=$(VIEWS_CHECK)/prach_ss_cut.spef,FAIL spef ss: not annotated)
+	$(CHECK_MODEL) --corners ss --pin $(CHECK_MODEL_PIN) --damage $(VIEWS_CHECK)/scaled_model/prach_ss.lib
+	$(call refused,scaled_arc,$(CHECK_MODEL) --corners ss --models $(VIEWS_CHECK)/scaled_model,FAIL model: ss: $(CHECK_MODEL_PIN) setup)
+	@echo "check-views: every damaged copy was refused"
+	@failed=""; \
+	$(CHECK_ABSTRACT) --lef $(VIEWS)/prach.lef || failed="$$failed abstract"; \
+	$(CHECK_SDC) --func $(VIEWS)/prach_func.sdc || failed="$$failed sdc"; \
+	$(CHECK_SPEF) --spef $(foreach corner,ss tt ff,$(corner)=$(VIEWS)/prach_$(corner).spef) || failed="$$failed spef"; \
+	$(CHECK_MODEL) > $(VIEWS_CHECK)/model.txt; status=$$?; cat $(VIEWS_CHECK)/model.txt; \
+	[ $$status -eq 0 ] || failed="$$failed model"; \
+	count=$$(echo $$failed | wc -w); \
+	echo "check-views: $$((4 - count)) passed, $$count failed$${failed:+ (}$$(echo $$failed | tr ' ' ,)$${failed:+)}"; \
+	[ $$count -eq 0 ]
