@@ -210,6 +210,8 @@ def main():
     if len(faults) > 40:
         print(f"FAIL model: and {len(faults) - 40} more")
     if faults:
+        counts = ", ".join(f"{corner} {sum(fault.startswith(corner + ':') for fault in faults)}" for corner in args.corners)
+        print(f"FAIL model: {len(faults)} faults ({counts})")
         return 1
     print(f"PASS model: every port's setup and hold slack and each clock's insertion within {BOUND_PS:g} ps "
           f"of the flat timing at {', '.join(args.corners)}")
