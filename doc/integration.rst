@@ -6,30 +6,77 @@ accelerator, which places four of them. Each instance serves four receive
 streams. This page lists what the surrounding design must provide and what it
 receives.
 
-Views
------
+Hand-off views
+--------------
 
 ``make views`` builds the hand-off views from a clean checkout into
-``build/views/``, and ``make gds`` the layout stream
-``build/layout/final.gds``.
+``build/views/``, all from the final layout, and ``make check-views`` then
+checks each against that layout. Each check first refuses a damaged copy of
+its view. The figures are those of run V17 on the layout of commit
+``f501bed`` (``runs/views_17.rst``).
 
-=========================  ===================================================
-view                       content
-=========================  ===================================================
-``final.gds``              the block's layout with the kit cells merged
-``prach.lef``              abstract with signal pins on the edges and supply
-                           pins on M9
-``prach_ss.lib`` and the   timing views for the slow, typical and fast
-typical and fast ones      corners, each written with only its own corner
-                           loaded and from constraints without a driving cell
-``prach.v``                final netlist
-``prach_ss.spef`` and the  parasitics for each corner
-other corners
-``prach_func.sdc``,        constraints of the two modes
-``prach_shift.sdc``
-``prach_macros.txt``       instance, master, location and orientation of the
-                           22 macros
-=========================  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - view
+     - file
+     - built
+     - checked (V17)
+   * - layout
+     - ``prach.gds``
+     - the kit cells merged into the final DEF (``gds``), then copied
+     - not by ``check-views``; DRC and LVS are the sign-off's
+   * - abstract
+     - ``prach.lef``
+     - from the final database, every used layer blocked over the die
+     - size 235.44 x 158.49 um and all 332 signal and 2 supply pins equal
+       to the final DEF in name, direction, layer, edge and shape
+   * - timing models
+     - ``prach_ss.lib``, ``prach_tt.lib``, ``prach_ff.lib``
+     - one session a corner with only that corner's cells, from the func
+       constraints without the driving cell
+     - failed: 78 port figures of 1,746 more than 5 ps from flat timing,
+       every one pessimistic (up to 41.1 ps); insertion within 1.8 ps
+   * - netlist
+     - ``prach.v``
+     - the final netlist without fillers and taps
+     - read by every check below
+   * - parasitics
+     - ``prach_ss.spef``, ``prach_tt.spef``, ``prach_ff.spef``
+     - extracted in each corner's session, with the nets that have a driver
+       alone added at no capacitance
+     - every driven net of the netlist annotated at each corner (67,344
+       nets), 2 unused outputs without a net
+   * - constraints
+     - ``prach_func.sdc``, ``prach_shift.sdc``
+     - both modes written after reading them with the tree built
+     - no object unmatched in either mode, and every endpoint timed in some
+       mode (func leaves the 16 first scan inputs of the chains to shift)
+   * - macro placement
+     - ``prach_macros.txt``
+     - instance, master, location and orientation of the 22 macros
+     - not checked
+
+The model check times a wrapper that holds one instance of the model against
+the flat netlist with each corner's SPEF, one corner per session, with the
+func constraints read as before the tree, so that the port budgets count from
+the clock at the port in both. It compares the setup and hold slack of every
+port and the minimum and maximum clock insertion, with a bound of 5 ps
+either way. Input setup and the insertion agree within 2 ps at every corner.
+The model is pessimistic at ``hrdata`` and ``smp_tready``, which lie behind
+gates whose inputs share a net, and on hold at some inputs, because the tool
+that writes it times such inputs as switching together and the flat timing
+does not. A model written without that
+treatment agreed within 2 ps at SS and was not kept. The scan ports carry no
+timing in func, which is the only mode that the models hold.
+
+The level above must read the models with the 5% cell derates of the block's
+constraints. Their clock-to-output arcs are written without derates, while
+their setup and hold values already hold them. With the instance left out of
+the derates, the output setup slack came out up to 42 ps above the flat
+figure at SS. The clock insertion in the models is the nominal one, and the
+check compares it with the flat insertion without derates.
 
 The SRAM macros are the kit's fakeram_256x64 and fakeram7_256x34 cells. Their
 Liberty is typical only, so figures that depend on them are estimates. No
