@@ -181,6 +181,15 @@ macros over the core.
      - 
      - 
      - mutants 27 of 30 and 20 of 20, coverage 99.63% lines and 99.35% branches
+   * - V17
+     - ``f501bed``
+     - hand-off views of the final layout and their checks
+     - +25.6 ps
+     - 0
+     - +9.9 ps
+     - 
+     - 0
+     - die 235.44 x 158.49 um, 3 of 4 view checks passed
 
 Records
 -------
@@ -198,3 +207,5 @@ Records
   that passed.
 * ``runs/mutants_17.rst``: M17, bench checks for the FIR reset mutants and
   the occasion-number wrap.
+* ``runs/views_17.rst``: V17, the hand-off views and their checks against
+  the layout.
