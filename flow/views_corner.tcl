@@ -28,10 +28,10 @@ write_spef $views/prach_$corner.spef
 
 # nets without metal
 # The extraction writes no net that has no wire, which leaves out the
-# unused outputs of some cells (the full adders' CON). A net with its
-# driver alone is added with no capacitance, so that the level above finds
-# every net of the netlist annotated. A net with loads and no wire would be
-# an open, and is left out so that the read-back still shows it.
+# unused outputs of some full adders. A net with its driver alone is added
+# with no capacitance, so that the level above finds every net of the
+# netlist annotated. A net with loads and no wire would be an open, and is
+# left out so that the read-back still shows it.
 proc spef_name {name} {
   regsub -all {([^A-Za-z0-9_])} $name {\\\1}
 }
