@@ -41,7 +41,7 @@ gds: finish
 # that corner alone.
 VIEW_INPUTS = $(LAYOUT)/final.odb $(TIMING_INPUTS)
 views_ss views_tt views_ff: views_%: finish
-	$(call stage,views_$*,$(VIEWS)/prach_$*.lib,$(VIEW_INPUTS) flow/views_corner.tcl,VIEW_CORNER=$* $(PNR) flow/views_corner.tcl)
+	$(call stage,views_$*,$(VIEWS)/prach_$*.lib,$(VIEW_INPUTS) flow/views_corner.tcl tools/timing_model.tcl,VIEW_CORNER=$* $(PNR) flow/views_corner.tcl)
 
 views_abstract: finish
 	$(call stage,views_abstract,$(VIEWS)/prach.lef,$(VIEW_INPUTS) flow/views.tcl,$(PNR) flow/views.tcl)

@@ -75,6 +75,7 @@ set ::clock_tree_built 1
 read_sdc $views/model_sdc/prach_func.sdc
 
 # timing model
+source tools/timing_model.tcl
 write_timing_model -library_name prach_$corner $views/prach_$corner.lib
 report_checks -path_delay max -group_path_count 3 > $views/prach_$corner.rpt
 report_checks -path_delay min -group_path_count 3 >> $views/prach_$corner.rpt
