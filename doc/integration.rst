@@ -35,9 +35,10 @@ its view. The figures are those of run V17 on the layout of commit
    * - timing models
      - ``prach_ss.lib``, ``prach_tt.lib``, ``prach_ff.lib``
      - one session a corner with only that corner's cells, from the func
-       constraints without the driving cell
-     - failed: 78 port figures of 1,746 more than 5 ps from flat timing,
-       every one pessimistic (up to 41.1 ps); insertion within 1.8 ps
+       constraints without the driving cell, shared gate inputs taken one
+       by one as in the flat timing
+     - all 1,746 port figures within 5 ps of flat timing (-2.21 to
+       +1.55 ps), insertion within 1.8 ps (V18)
    * - netlist
      - ``prach.v``
      - the final netlist without fillers and taps
@@ -63,13 +64,11 @@ the flat netlist with each corner's SPEF, one corner per session, with the
 func constraints read as before the tree, so that the port budgets count from
 the clock at the port in both. It compares the setup and hold slack of every
 port and the minimum and maximum clock insertion, with a bound of 5 ps
-either way. Input setup and the insertion agree within 2 ps at every corner.
-The model is pessimistic at ``hrdata`` and ``smp_tready``, which lie behind
-gates whose inputs share a net, and on hold at some inputs, because the tool
-that writes it times such inputs as switching together and the flat timing
-does not. A model written without that
-treatment agreed within 2 ps at SS and was not kept. The scan ports carry no
-timing in func, which is the only mode that the models hold.
+either way. The models are written as the flat timing sees the block, with
+the inputs of a gate that share a net taken one by one. Written with such
+inputs switching together, they were up to 41 ps pessimistic at ``hrdata``
+and ``smp_tready`` (V17). The scan ports carry no timing in func, which is
+the only mode that the models hold.
 
 The level above must read the models with the 5% cell derates of the block's
 constraints. Their clock-to-output arcs are written without derates, while

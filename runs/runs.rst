@@ -190,6 +190,15 @@ macros over the core.
      - 
      - 0
      - die 235.44 x 158.49 um, 3 of 4 view checks passed
+   * - V18
+     - ``9028065``
+     - hand-off views written again, models as the flat timing
+     - +25.6 ps
+     - 0
+     - +9.9 ps
+     - 
+     - 0
+     - 4 of 4 view checks passed
 
 Records
 -------

@@ -133,14 +133,35 @@ derates put the output setup slack above the flat figure by up to 41.65 ps
 the models' clock-to-output arcs hold no derate and the level above must
 apply its own.
 
+Models written as the flat timing (V18)
+---------------------------------------
+
+The models are meant to give the level above the block's timing as the
+sign-off timed it, flat and one input at a time. From commit ``9028065`` each
+corner's session writes its model with shared gate inputs taken one by one
+(``tools/timing_model.tcl``). ``make check-views THREADS=4`` on the same
+layout then passed all four checks, the damaged copies again refused:
+
+::
+
+   model less flat, over 1746 port figures: from -2.21 ps (rpt_data[14] setup at tt) to +1.55 ps (rpt_data[42] hold at tt)
+   PASS model: every port's setup and hold slack and each clock's insertion within 5 ps of the flat timing at ss, tt, ff
+   check-views: 4 passed, 0 failed
+
+=====================================  ===================  ===================
+figure                                 V17                  V18
+=====================================  ===================  ===================
+port figures beyond 5 ps               78 of 1,746          0 of 1,746
+most pessimistic                       -41.07 ps            -2.21 ps
+                                       (``hrdata[2]``, SS)  (``rpt_data[14]``,
+                                                            TT)
+most optimistic                        +1.55 ps             +1.55 ps
+clock insertion, largest difference    1.76 ps              1.76 ps
+=====================================  ===================  ===================
+
 Open
 ----
 
-* The model check fails its 5 ps bound at 78 port figures, all on the
-  pessimistic side, up to 41.07 ps (``hrdata[2]`` setup at SS). Whether the
-  models should keep the joint switching of shared inputs or agree with the
-  flat timing is open.
-* The trial without joint switching was run at SS only.
 * The models hold the func mode alone, so the scan ports and the shift
   budgets are not modelled or compared.
 * The constraint check sets ``SE`` to 0 on the 18 clock gates in its own
