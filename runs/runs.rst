@@ -216,5 +216,5 @@ Records
   that passed.
 * ``runs/mutants_17.rst``: M17, bench checks for the FIR reset mutants and
   the occasion-number wrap.
-* ``runs/views_17.rst``: V17, the hand-off views and their checks against
+* ``runs/views_17.rst``: V17 and V18, the hand-off views and their checks against
   the layout.
