@@ -132,7 +132,7 @@ ci:
 # The whole sign-off command runs on the final layout, and the project's own
 # checks cover what it does not measure: the scan shift through every chain,
 # the four-state reset check, the withdrawn memory in both netlists, the Vt
-# share and the floorplan targets on the routed layout.
+# share, the floorplan targets on the routed layout and the hand-off views.
 FINAL_NETLIST = $(LAYOUT)/final.v
 
 own-checks: backend
@@ -144,6 +144,7 @@ own-checks: backend
 	  $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $(LAYOUT)/final_units.txt
 	tail -n 4 $(LAYOUT)/final_units.txt
 	$(CHECK) --placed $(LAYOUT)/final.def
+	$(MAKE) check-views
 
 # withdrawn memory
 # The check first refuses a copy of the synthesized netlist with one
