@@ -73,3 +73,19 @@ check-views: views
 	count=$$(echo $$failed | wc -w); \
 	echo "check-views: $$((4 - count)) passed, $$count failed$${failed:+ (}$$(echo $$failed | tr ' ' ,)$${failed:+)}"; \
 	[ $$count -eq 0 ]
+
+# energy buffer paths
+# The read path of each rebanked buffer, its read-add-write path and the
+# hold into its banks, timed on the final netlist with the parasitics that
+# the whole sign-off extracted, for the run record.
+ENERGY_PARASITICS ?= build/signoff/prach/parasitics
+.PHONY: energy-paths
+energy-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in SS FF; do \
+	  test -f $(ENERGY_PARASITICS)/$$corner.spef || { echo "energy-paths: FAIL, $(ENERGY_PARASITICS)/$$corner.spef is missing"; exit 1; }; \
+	  ENERGY_NETLIST=$(FINAL_NETLIST) ENERGY_SPEF=$(ENERGY_PARASITICS)/$$corner.spef ENERGY_CORNER=$$corner \
+	    ENERGY_REPORT=$(CHECKS_DIR)/energy_paths_$$corner.rpt sta -no_splash -exit scripts/energy_paths.tcl \
+	    > $(CHECKS_DIR)/energy_paths_$$corner.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/energy_paths_$$corner.log; exit 1; }; \
+	  grep -E "^(Startpoint|Endpoint|Path Type)|slack" $(CHECKS_DIR)/energy_paths_$$corner.rpt; \
+	done
