@@ -8,7 +8,7 @@ LIBS_SS = $(CELL_LIBS_SS) $$(sed -n 's/^MEMORY_LIBS_SS = //p' $(MEMORIES:.tcl=.m
 # and writes the netlist, its stages and reports beside NETLIST. A netlist
 # that holds the withdrawn memory, or more SLVT cells than the limit, fails
 # the step. The cell counts by unit go to units.txt.
-SYNTH_THREADS = 8
+SYNTH_THREADS = $(THREADS)
 SYNTH_SDC = constraints/prach_func.sdc
 SYNTH_SLVT_LIMIT = 28
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/prach_common.sdc \
@@ -33,7 +33,7 @@ SIM_CHECKS = $(SIM) --threads 4
 # inputs in its working folder and paths through a link, so it runs in the
 # real folder behind build/eqcheck, with its inputs one folder below. Only
 # exit 0 passes.
-EQCHECK_THREADS = 8
+EQCHECK_THREADS = $(THREADS)
 EQCHECK_BUDGET_S = 3600
 EQCHECK_NETLIST = build/layout/global_place.v
 EQCHECK_DIR = build/eqcheck
