@@ -113,20 +113,29 @@ include flow/checks.mk
 ci-flow: global_place check-floorplan
 
 # continuous integration
-# The function checks need only the sources. The flow then runs through
-# global placement, the netlist of that stage is proved equal to the RTL,
-# and the early sign-off judges constraints and taps on the placed DEF.
+# The function checks need only the sources, so they run beside the flow
+# branch: the flow through global placement with the floorplan check, the
+# reset fan-out check, the equivalence of the stitched netlist to the RTL and
+# the early sign-off on the placed DEF. The cores are split between the two
+# branches, at most 8 in all unless CI_CORES is given.
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 4
+CI_CORES ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
+CI_FUNCTION_JOBS ?= $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) / 2 : 1 )))
+CI_FLOW_CORES ?= $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) - $(CI_FUNCTION_JOBS) : 1 )))
 CI_FUNCTION = lock,design,bench,coverage,mutants
+CI_LOGS = build/ci
+
+.PHONY: ci-function ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/prach.toml --only $(CI_FUNCTION) -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
+
+ci-early: global_place
+	$(SIGNOFF) run signoff/prach.toml --early $(LAYOUT)/global_place.def -j $(THREADS) --out build/signoff/ci-early
 
 ci:
-	$(SIGNOFF) run signoff/prach.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
-	$(MAKE) ci-flow
-	$(MAKE) reset-fanout
-	$(MAKE) equivalence
-	$(SIGNOFF) run signoff/prach.toml --early $(LAYOUT)/global_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: $(CI_CORES) cores of $$(nproc), $(CI_FUNCTION_JOBS) for the function checks, $(CI_FLOW_CORES) for the flow branch"
+	@CI_MAKE="$(MAKE) --no-print-directory THREADS=$(CI_FLOW_CORES)" scripts/ci.sh $(CI_LOGS)
 
 # sign-off
 # The whole sign-off command runs on the final layout, and the project's own

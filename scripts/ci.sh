@@ -1,0 +1,65 @@
+#!/bin/bash
+# Runs the CI steps in two branches side by side, the function checks and the
+# flow with the checks on its netlist and layout, and prints the wall time of
+# each step. A step that fails or is not reached fails the run.
+set -u
+
+logs=$1
+make_command=${CI_MAKE:-make}
+steps="function flow reset-fanout equivalence early"
+
+rm -rf "$logs"
+mkdir -p "$logs"
+echo "ci: load $(cut -d ' ' -f 1-3 /proc/loadavg) at the start"
+
+# one step
+# Its output goes to its own log and to the CI log, each line led by the
+# step's name, because the two branches print at the same time.
+step() {
+  local name=$1 target=$2 start status seconds
+  start=$(date +%s)
+  echo "ci: $name started"
+  $make_command "$target" 2>&1 | tee "$logs/$name.log" | sed -u "s/^/$name: /"
+  status=${PIPESTATUS[0]}
+  seconds=$(( $(date +%s) - start ))
+  echo "$name $seconds $status" >> "$logs/steps"
+  if [ "$status" -eq 0 ]; then
+    echo "ci: $name took $seconds s, passed"
+  else
+    echo "ci: $name took $seconds s, FAILED with exit $status"
+  fi
+  return "$status"
+}
+
+start=$(date +%s)
+
+step function ci-function &
+step flow ci-flow && step reset-fanout reset-fanout && step equivalence equivalence && step early ci-early
+wait
+
+# summary
+echo "ci: load $(cut -d ' ' -f 1-3 /proc/loadavg) at the end"
+passed=0
+failed=""
+for name in $steps; do
+  result=$(awk -v name="$name" '$1 == name { print $2, $3 }' "$logs/steps")
+  if [ -z "$result" ]; then
+    echo "ci: $name not run"
+    failed="$failed $name"
+  else
+    read -r seconds status <<< "$result"
+    if [ "$status" -eq 0 ]; then
+      echo "ci: $name $seconds s passed"
+      passed=$(( passed + 1 ))
+    else
+      echo "ci: $name $seconds s FAILED"
+      failed="$failed $name"
+    fi
+  fi
+done
+echo "ci: total $(( $(date +%s) - start )) s"
+if [ -n "$failed" ]; then
+  echo "ci: $passed passed, failed:$failed"
+  exit 1
+fi
+echo "ci: $passed passed, 0 failed"
