@@ -199,6 +199,60 @@ macros over the core.
      - 
      - 0
      - 4 of 4 view checks passed
+   * - C0
+     - ``f501bed``
+     - CI, steps one after another
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,885 s, early sign-off 966 s
+   * - C1
+     - ``aadfb71``
+     - CI, function checks beside the flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,439 s, early sign-off 1,362 s
+   * - C2
+     - ``aadfb71``
+     - CI, function checks beside the flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,069 s, early sign-off 1,001 s
+   * - T1
+     - ``aadfb71``
+     - early sign-off with the test-port constraint change, not committed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 268 s
+   * - T2
+     - ``aadfb71``
+     - CI with the test-port constraint change, not committed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 835 s, early sign-off 300 s
+   * - T3
+     - ``aadfb71``
+     - as T2, 6 jobs for the function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 664 s, early sign-off 527 s
 
 Records
 -------
@@ -218,3 +272,5 @@ Records
   the occasion-number wrap.
 * ``runs/views_17.rst``: V17 and V18, the hand-off views and their checks against
   the layout.
+* ``runs/ci_time.rst``: C0, C1, C2, T1, T2 and T3, the CI step times, the
+  cause of the early sign-off's time and the branches side by side.

@@ -1,0 +1,142 @@
+CI time (C0, C1, C2, T1, T2, T3)
+================================
+
+Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
+HOME and an empty build folder, pinned to 8 of the machine's 15 cores
+(``taskset -c 7-14``). Other jobs ran on the machine at the same time, so the
+1-minute load average at the start and at the end is given with each run.
+Times are wall times in seconds.
+
+C0 ran the CI of ``f501bed``, which runs the five steps one after another.
+There ``make ci`` stopped after the function checks, because the lock check
+fails (see Open below), so the four later steps were run by hand in the same
+order and with the same commands, each timed on its own. C1 and C2 ran the CI
+of ``aadfb71``, where the function checks run beside the flow branch. T2 and
+T3 ran the same commit with the change to the test-port constraints described
+below, which is not committed.
+
+=======================  =========  =========  =========  =========  =========
+step                     C0         C1         C2         T2         T3
+=======================  =========  =========  =========  =========  =========
+function checks          864        1,202      912        835        664
+flow and floorplan       33         50         42         46         53
+reset fan-out            2          2          2          2          1
+equivalence              20         25         24         25         29
+early sign-off           966        1,362      1,001      300        527
+total                    1,885      1,439      1,069      835        664
+function checks jobs     4          4          4          4          6
+flow threads, jobs       8, 4       4, 4       4, 4       4, 4       2, 2
+cores used on average               4.3        5.3        4.1        5.8
+load at start, end       3.7, 10.5  9.4, 10.6  3.4, 4.9   1.1, 3.7   4.2, 6.8
+=======================  =========  =========  =========  =========  =========
+
+In C0 the total is the sum of the steps. The average of the cores used is
+the CPU time over the wall time as ``/usr/bin/time`` gave them, and was not
+taken in C0. T3 ran ``make ci CI_FUNCTION_JOBS=6 CI_FLOW_CORES=2``. The
+synthesized netlist, the placed DEF and its netlist came out the same at 2
+and at 8 threads (equal md5 sums). C1 and C2 ran the same commit at different
+loads and differ by 370 s, so a single run says little closer than that.
+
+Early sign-off
+--------------
+
+The early sign-off starts one timer process for each mode and corner (``func`` and
+``shift`` at SS, TT and FF) and then an audit for each mode at SS, each on
+one core. With 4 jobs the six timing processes take two waves and the audits a
+third. In C0 the files of these processes were written at 10:52, 10:56, 11:02 and
+11:08, about 5 minutes a wave:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 964 s
+   PASS  constrained  19 of 19 items passed, 964 s
+   PASS  sdc          22 of 22 items passed, 964 s
+
+Most of each process's time goes into reading the SDC. For each of the 16 scan-in and
+16 scan-out ports, ``constraints/prach_common.sdc`` asks for the clock of the
+port's chain (``get_property clocks`` on a flip-flop's clock pin) and then
+for that clock's mean arrival (``at_mean_arrival``). The early run keeps the
+clocks ideal, so each mean-arrival call sets the clocks propagated and back,
+which marks every delay invalid, and the next port's clock query calculates
+the delays of the whole design again. That is 32 full delay calculations in
+each of the 8 processes. A single-core probe that read the placed DEF of
+``f501bed`` and the shift SDC with the clocks held ideal in the same way, with
+each command timed by a Tcl trace, printed:
+
+::
+
+   PROBE read_sdc shift ideal=1 249539 ms
+   PROBE get_fanout calls 16 19494 ms
+   PROBE get_property calls 53 228609 ms
+   PROBE worst_slack 8790 ms
+
+A sampled profile of one of C0's timing processes showed the delay calculator
+(driver arc delays and table lookups) at the top. Neither the size of the
+DEF nor its reading is the cause. Each process reads the database that the
+sign-off writes once from the DEF, and the DEF by itself was read in 1.4 s.
+
+The fix is to find the clocks of all chains first and to ask for each
+clock's mean arrival once, which leaves 3 calls instead of 32 and one delay
+calculation. In a second probe, which read both versions side by side,
+``read_sdc`` went from 329 s to 35 s in ``func`` and from 309 s to 33 s in
+``shift``, and ``write_sdc`` wrote the same file for both. The change is in
+the constraints and is not part of these commits, so it is listed as open.
+
+It was tried on a copy. T1 ran the early sign-off alone with the change, on
+the placed DEF of C0 to C2 (one file, by its md5 sum), with 4 jobs at a load
+of about 2 to 4 and pinned to 4 cores, in 268 s.
+The figures were those of C1 (timed_endpoints=41488, exceptions=10,
+excepted_endpoints=18496, max_delays_ns=21.638), and the constraints as the
+timer wrote them back (``effective.sdc`` of every mode and corner and
+``audit.sdc`` of each mode) were byte for byte those of C1. T2 ran the whole
+CI with the change, and the early sign-off then took 300 s of its 835 s.
+
+CI branches
+-----------
+
+``make ci`` runs ``scripts/ci.sh``, which starts the function checks in the
+background and runs the flow branch meanwhile: ``ci-flow``, ``reset-fanout``,
+``equivalence`` and ``ci-early``, each only after the one before passed. The
+checks, their targets and their options are those of ``f501bed``, and only
+the job and thread counts changed. ``CI_CORES`` is the count that ``nproc``
+gives, at most 8. The function checks get half of it (``CI_FUNCTION_JOBS``)
+and the flow branch the rest (``CI_FLOW_CORES``), which becomes THREADS for
+the synthesis, the router and the equivalence job and the job count of the
+early sign-off. Since ``e1152b8`` synthesis and equivalence take their thread
+count from THREADS, so that one variable sizes the branch. Every step prints
+a line such as ``ci: equivalence took 24 s, passed`` and keeps its log in
+``build/ci``. A summary then lists each step's time, the total and the steps
+that failed or were not reached, and exits 1 if there are any.
+
+The failure handling of ``5692c6c`` was tried in a build folder that already
+held the placed layout, in three runs:
+
+=========================================  ==================================  =========
+variables given to make ci                 steps reported                      make exit
+=========================================  ==================================  =========
+``SIGNOFF=false CHECK_ARGS=``              function and flow failed, the       2
+                                           other three not run
+``SIGNOFF=true``, equivalence budget 1 s   equivalence failed, early not run   2
+``SIGNOFF=true``                           5 passed                            0
+=========================================  ==================================  =========
+
+Open
+----
+
+* The lock check fails in every run, so no run passed and ``make ci`` exits
+  with an error that names the function checks and the early sign-off.
+  ``signoff/prach.limits.toml`` lacks the ``die_area_um2`` goal (max 37,400)
+  that the locked copy holds. The limits file was not changed here.
+* The test-port constraints still call ``at_mean_arrival`` once for each
+  port. With the change above the flow branch ended after 373 s in T2 and
+  the function checks set the total. The split should then move to 6 jobs
+  for the function checks and 2 cores for the flow branch, which took the
+  total to 664 s in T3. With the constraints as committed that split would
+  give the early sign-off four waves instead of three, so the default stays
+  at half each.
+* The early sign-off of E12 (``runs/placement_12.rst``) took 1,719 s with 4
+  jobs, against 966 s in C0. The reason for the difference was not looked
+  into.
+* Whether the function checks keep to their job count inside the simulator
+  builds was not looked at. Single-core probes ran on other cores during
+  C0's early sign-off.
