@@ -1,7 +1,4 @@
 #!/bin/bash
-# Runs the CI steps in two branches side by side, the function checks and the
-# flow with the checks on its netlist and layout, and prints the wall time of
-# each step. A step that fails or is not reached fails the run.
 set -u
 
 logs=$1
