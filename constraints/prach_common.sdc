@@ -66,26 +66,38 @@ proc chain_clock {pins} {
 
 set test_delay 2000
 set unstitched {}
+
+# chain clocks
+# Every chain's clock is found before any delay is set, and each clock's
+# mean arrival is asked for once. A clock query after an arrival query
+# recalculates every delay of the design, once for each test port.
+set test_ports {}
 foreach port [get_ports scan_in*] {
-    set clock [chain_clock [get_fanout -from $port -flat -endpoints_only]]
-    if {$clock eq ""} {
-        lappend unstitched [get_name $port]
-        continue
-    }
-    set test_edge [at_mean_arrival $clock]
-    set_input_delay {*}$test_edge -max $test_delay $port
-    set_input_delay {*}$test_edge -min 0 $port
+    lappend test_ports input $port [chain_clock [get_fanout -from $port -flat -endpoints_only]]
 }
 foreach port [get_ports scan_out*] {
-    set clock [chain_clock [get_fanin -to $port -flat -startpoints_only]]
+    lappend test_ports output $port [chain_clock [get_fanin -to $port -flat -startpoints_only]]
+}
+
+# test port delays
+set test_edges {}
+foreach {direction port clock} $test_ports {
     if {$clock eq ""} {
         lappend unstitched [get_name $port]
         continue
     }
-    set test_edge [at_mean_arrival $clock]
-    # -min goes first, or the timer weighs the old -min against a new -max with a reference pin
-    set_output_delay {*}$test_edge -min 0 $port
-    set_output_delay {*}$test_edge -max $test_delay $port
+    if {![dict exists $test_edges $clock]} {
+        dict set test_edges $clock [at_mean_arrival $clock]
+    }
+    set test_edge [dict get $test_edges $clock]
+    if {$direction eq "input"} {
+        set_input_delay {*}$test_edge -max $test_delay $port
+        set_input_delay {*}$test_edge -min 0 $port
+    } else {
+        # -min goes first, or the timer weighs the old -min against a new -max with a reference pin
+        set_output_delay {*}$test_edge -min 0 $port
+        set_output_delay {*}$test_edge -max $test_delay $port
+    }
 }
 if {[llength $unstitched] > 0} {
     puts "test ports without a chain, left without delay: [llength $unstitched]"
