@@ -120,7 +120,7 @@ ci-flow: global_place check-floorplan
 # branches, at most 8 in all unless CI_CORES is given.
 SIGNOFF ?= signoff
 CI_CORES ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
-CI_FUNCTION_JOBS ?= $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) / 2 : 1 )))
+CI_FUNCTION_JOBS ?= $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) * 3 / 4 : 1 )))
 CI_FLOW_CORES ?= $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) - $(CI_FUNCTION_JOBS) : 1 )))
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_LOGS = build/ci
