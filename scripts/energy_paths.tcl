@@ -1,14 +1,6 @@
-# cells of this corner alone
 set corner $::env(ENERGY_CORNER)
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-    read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib*]
-  }
-}
-source $::env(MEMORIES)
-foreach lib [set memory_libs_[string tolower $corner]] {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries [string tolower $corner]
 read_verilog $::env(ENERGY_NETLIST)
 link_design prach
 read_spef $::env(ENERGY_SPEF)
