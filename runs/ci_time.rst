@@ -13,7 +13,7 @@ fails (see Open below), so the four later steps were run by hand in the same
 order and with the same commands, each timed on its own. C1 and C2 ran the CI
 of ``aadfb71``, where the function checks run beside the flow branch. T2 and
 T3 ran the same commit with the change to the test-port constraints described
-below, which is not committed.
+below, which was committed later.
 
 =======================  =========  =========  =========  =========  =========
 step                     C0         C1         C2         T2         T3
@@ -79,8 +79,7 @@ The fix is to find the clocks of all chains first and to ask for each
 clock's mean arrival once, which leaves 3 calls instead of 32 and one delay
 calculation. In a second probe, which read both versions side by side,
 ``read_sdc`` went from 329 s to 35 s in ``func`` and from 309 s to 33 s in
-``shift``, and ``write_sdc`` wrote the same file for both. The change is in
-the constraints and is not part of these commits, so it is listed as open.
+``shift``, and ``write_sdc`` wrote the same file for both.
 
 It was tried on a copy. T1 ran the early sign-off alone with the change, on
 the placed DEF of C0 to C2 (one file, by its md5 sum), with 4 jobs at a load
@@ -120,20 +119,17 @@ variables given to make ci                 steps reported                      m
 ``SIGNOFF=true``                           5 passed                            0
 =========================================  ==================================  =========
 
+Changes since
+-------------
+
+The limits file with the ``die_area_um2`` goal was copied in at
+``67adb4a``, so the lock check passes. The test-port change went into the
+constraints at ``6d145ee`` and the split at ``df82066``: the function checks
+get three quarters of ``CI_CORES`` (6 of 8) and the flow branch the rest.
+
 Open
 ----
 
-* The lock check fails in every run, so no run passed and ``make ci`` exits
-  with an error that names the function checks and the early sign-off.
-  ``signoff/prach.limits.toml`` lacks the ``die_area_um2`` goal (max 37,400)
-  that the locked copy holds. The limits file was not changed here.
-* The test-port constraints still call ``at_mean_arrival`` once for each
-  port. With the change above the flow branch ended after 373 s in T2 and
-  the function checks set the total. The split should then move to 6 jobs
-  for the function checks and 2 cores for the flow branch, which took the
-  total to 664 s in T3. With the constraints as committed that split would
-  give the early sign-off four waves instead of three, so the default stays
-  at half each.
 * The early sign-off of E12 (``runs/placement_12.rst``) took 1,719 s with 4
   jobs, against 966 s in C0. The reason for the difference was not looked
   into.
