@@ -98,8 +98,8 @@ background and runs the flow branch meanwhile: ``ci-flow``, ``reset-fanout``,
 ``equivalence`` and ``ci-early``, each only after the one before passed. The
 checks, their targets and their options are those of ``f501bed``, and only
 the job and thread counts changed. ``CI_CORES`` is the count that ``nproc``
-gives, at most 8. The function checks get half of it (``CI_FUNCTION_JOBS``)
-and the flow branch the rest (``CI_FLOW_CORES``), which becomes THREADS for
+gives, at most 8. The function checks got half of it (``CI_FUNCTION_JOBS``),
+three quarters since ``df82066``, and the flow branch the rest (``CI_FLOW_CORES``), which becomes THREADS for
 the synthesis, the router and the equivalence job and the job count of the
 early sign-off. Since ``e1152b8`` synthesis and equivalence take their thread
 count from THREADS, so that one variable sizes the branch. Every step prints
