@@ -1,5 +1,5 @@
-CI time (C0, C1, C2, T1, T2, T3)
-================================
+CI time (C0, C1, C2, T1, T2, T3, C3)
+====================================
 
 Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
 HOME and an empty build folder, pinned to 8 of the machine's 15 cores
@@ -126,6 +126,21 @@ The limits file with the ``die_area_um2`` goal was copied in at
 ``67adb4a``, so the lock check passes. The test-port change went into the
 constraints at ``6d145ee`` and the split at ``df82066``: the function checks
 get three quarters of ``CI_CORES`` (6 of 8) and the flow branch the rest.
+
+C3 ran ``.ci/run`` on a clean clone of ``df82066`` with an empty HOME and
+``CI_CORES=6`` (4 jobs for the function checks, 2 cores for the flow branch),
+beside the whole sign-off of the closure run F17, at a load of 1.7 at the
+start and 9.5 at the end. It passed in 942 s:
+
+::
+
+   ci: flow 57 s passed
+   ci: reset-fanout 2 s passed
+   ci: equivalence 29 s passed
+   ci: early 438 s passed
+   ci: function 942 s passed
+   ci: total 942 s
+   ci: 5 passed, 0 failed
 
 Open
 ----

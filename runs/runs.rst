@@ -253,6 +253,15 @@ macros over the core.
      - 
      - 
      - 664 s, early sign-off 527 s
+   * - C3
+     - ``df82066``
+     - CI, 6 cores, beside the closure run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 942 s, early sign-off 438 s
 
 Records
 -------
@@ -272,5 +281,5 @@ Records
   the occasion-number wrap.
 * ``runs/views_17.rst``: V17 and V18, the hand-off views and their checks against
   the layout.
-* ``runs/ci_time.rst``: C0, C1, C2, T1, T2 and T3, the CI step times, the
+* ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3 and C3, the CI step times, the
   cause of the early sign-off's time and the branches side by side.
