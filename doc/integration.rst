@@ -81,33 +81,73 @@ The SRAM macros are the kit's fakeram_256x64 and fakeram7_256x34 cells. Their
 Liberty is typical only, so figures that depend on them are estimates. No
 instance of the withdrawn fakeram7_2048x39 is in any netlist of the block.
 
-Clocks and resets
------------------
+Clocks
+------
 
 The three clocks are asynchronous to each other and to every other clock of
-the accelerator. Each reset may be asserted asynchronously at any time, and a
-pulse shorter than a clock period is still caught. The clocks must run while
-a reset is low, because the reset reaches the logic of each domain at the
-second or third edge of its clock after the pin falls, and leaves it at the
-fourth edge after the pin rises. Ports close and open at those same edges. A reset of one domain alone is
-allowed during traffic, and its effects are listed in the specification's
-section on resets of one domain.
+the accelerator, and each has its own tree inside the block. The insertion
+delay is the arrival at the registers from the clock pin, without derates,
+as the timing models give it and as the flat timing of the final layout
+measures it (run V18, within 1.8 ps of each other).
 
-============  ==========  ===============================================
-clock         period      source
-============  ==========  ===============================================
-core_clk      1.000 ns    core clock generator
-sample_clk    8.138 ns    front end of the receive streams
-hclk          2.500 ns    fabric clock of the AHB-Lite interconnect
-============  ==========  ===============================================
+============  ==========  =====================  =============  =============  =============
+clock         period      source                 SS min / max   TT min / max   FF min / max
+============  ==========  =====================  =============  =============  =============
+core_clk      1.000 ns    core clock generator   174 / 249 ps   128 / 180 ps   101 / 142 ps
+sample_clk    8.138 ns    front end of the       187 / 207 ps   137 / 151 ps   108 / 121 ps
+                          receive streams
+hclk          2.500 ns    fabric clock of the    79 / 89 ps     58 / 65 ps     46 / 52 ps
+                          AHB-Lite interconnect
+============  ==========  =====================  =============  =============  =============
+
+Resets
+------
+
+Each reset may be asserted asynchronously at any time, and a pulse shorter
+than a clock period is still caught. The clocks must run while a reset is
+low. A reset reaches the logic of each domain at the second or third edge of
+that domain's clock after the pin falls, and leaves it at the fourth edge
+after the pin rises. Ports close and open at those same edges. A reset of one
+domain alone is allowed during traffic.
+
+=============  =================  =================  =========================================
+reset          own domain in      own domain out of  what it does alone
+               reset after the    reset after the
+               fall               rise
+=============  =================  =================  =========================================
+sample_rst_n   16.3 to 24.4 ns    32.6 ns            ``smp_tready`` falls. The front ends and
+                                                     the FIFOs are cleared, and the core
+                                                     drops the occasion being combined and
+                                                     counts it. After release the sample
+                                                     logic starts again with the registers'
+                                                     configuration.
+core_rst_n     2 to 3 ns          4 ns               ``smp_tready`` falls too. The core,
+                                                     the FIFOs, the counters and the report
+                                                     buffer are cleared, CORE_READY reads 0
+                                                     and a root write in progress ends with
+                                                     ERROR. After release the core starts
+                                                     again.
+hresetn        5 to 7.5 ns        10 ns              The registers return to their defaults,
+                                                     which clears ENABLE. The core finishes
+                                                     the occasion in progress, then the
+                                                     sample logic stops 24 sample-clock
+                                                     edges later. Until both have stopped,
+                                                     configuration writes and ENABLE = 1 are
+                                                     answered with ERROR.
+=============  =================  =================  =========================================
+
+The specification's section on resets of one domain gives every effect.
+No reset clears or writes a macro.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers. The
-block's insertion delay is given in its timing views, so the top-level clock
-tree must balance it against the registers on the other side of each
-interface.
+Budgets count from the mean clock arrival at the block's registers, and are
+written so in ``prach_func.sdc`` and ``prach_shift.sdc`` of the views. The
+block's insertion delay above is in its timing models, so the top-level
+clock tree must balance it against the registers on the other side of each
+interface. The registers on port paths lie within 19.0 ps of their clock's
+mean arrival (run F17).
 
 =============  ==========  =======  =======  ==========
 interface      clock       in       out      edge
@@ -117,6 +157,27 @@ AHB-Lite       hclk        1.1 ns   1.1 ns   north
 report link    core_clk    0.45 ns  0.45 ns  east
 test           shift       2.0 ns   2.0 ns   south
 =============  ==========  =======  =======  ==========
+
+Each input is driven in the constraints by a BUFx4 of the LVT library and
+each output drives 5 fF. The models were written without the driving cell,
+so the level above adds its own.
+
+Pins
+----
+
+Signal pins lie on the die edges and supply pins on M9 over the whole
+block (run F17).
+
+=======  =====  =====  ==============================================
+edge     layer  pins   content
+=======  =====  =====  ==============================================
+west     M4     142    samples, ``sample_clk``, ``sample_rst_n``
+north    M5     88     AHB-Lite, ``hclk``, ``hresetn``
+east     M4     66     report link
+south    M5     36     ``core_clk``, ``core_rst_n``, scan and test
+M9       M9     22     VDD and VSS, 11 straps each, 1.6 um wide at a
+                       21.6 um pitch, across the die's height
+=======  =====  =====  ==============================================
 
 AHB-Lite
 --------
@@ -142,20 +203,40 @@ Test
 
 ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` shifts the 16
 scan chains, each in one clock domain. ``scan_in[i]`` and ``scan_out[i]`` are
-the ends of chain ``i``. The chains hold mux-D scan flip-flops with an inverted
-output, so a chain passes or inverts the data as its cells and repeaters
-say. The shift check of the routed layout (run R12) found chains 0, 4, 5,
-6, 8, 9 and 13 inverting and the others true. Shift runs at 100 MHz on
-every clock.
+the ends of chain ``i``. The chains hold mux-D scan flip-flops with an
+inverted output, so a chain passes or inverts the data as its cells and
+repeaters say. The shift simulation of the final netlist (run F17) found
+every chain inverting except chain 4, the hclk chain of 326 flip-flops,
+which is true. The 15 others hold 625 (sample_clk) or 629 (core_clk)
+flip-flops. Shift runs at 100 MHz on every clock.
 
-Floorplan and power
--------------------
+Floorplan
+---------
 
-The block is a rectangle of about 3:2 with its pins on the edges named above.
-A 20 x 20 um area at the north-east corner is kept free of cells and of wires
-below M8, for the die's process monitor. Signals use M1 to M7. The M8 and M9
-straps carry VDD and VSS, and the M9 straps, 11 a rail at a 21.6 um pitch,
-are the block's supply pins, which the top must connect to its own grid along
-their whole length. Fed so, the block's own static IR drop is 1.40% on VDD
-and 1.31% on VSS (run F15), and the top's share of the 3% limit must leave
-room for it.
+The block is a rectangle of 235.44 x 158.49 um with its pins on the edges
+named above. A 20 x 20 um area at the north-east corner is kept free of cells
+and of wires below M8, for the die's process monitor, so only the M8 and M9
+supply straps run above it. Signals use M1 to M7. The 22 macros and their
+locations are listed in ``prach_macros.txt`` of the views.
+
+Power
+-----
+
+The M8 and M9 straps carry VDD and VSS. The M9 straps are the block's supply
+pins, which the top must connect to its own grid along their whole length.
+Fed so, the block's own static IR drop at 122.8 mW is 1.40% on VDD and 1.31%
+on VSS (run F17). The limit is 3% per rail for the whole path from the bumps,
+and drops add through the hierarchy, so the levels above may take at most
+1.60% on VDD and 1.69% on VSS down to the block's M9 pins.
+
+The power is an estimate. The macros take 112.1 mW of the 122.8 mW. Of that,
+50.0 mW is the specification's own figure added on top of the macro views,
+3 mW for each of the six 256x64 and 2 mW for each of the sixteen 256x34. The
+other 62.1 mW is what the macros' own Liberty gives on the workload, 17.0 mW
+for the 256x64 and 45.1 mW for the 256x34, as the sign-off power report
+lists them by instance (run F17). The Liberty power and the added figure
+count the same access twice, so the IR drop is on the safe side.
+
+The macros' views are typical only. Their timing is used at every corner
+with a 10% derate, against 5% on the cells, and every figure that rests on
+them (macro paths, power and IR drop) is an estimate.

@@ -262,6 +262,16 @@ macros over the core.
      - 
      - 
      - 942 s, early sign-off 438 s
+   * - F17
+     - ``df82066``
+     - closure: make signoff from a clean checkout, whole sign-off with
+       --record, SIGNOFF PASS, own checks passed
+     - +36.1 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - die 235.44 x 158.49 um, 54,795 cells synthesized, 59,669 placed
 
 Records
 -------
@@ -281,5 +291,8 @@ Records
   the occasion-number wrap.
 * ``runs/views_17.rst``: V17 and V18, the hand-off views and their checks against
   the layout.
+* ``runs/closure_17.rst``: F17, the closure run.
+* ``runs/energy_banks_17.rst``: the rebanked energy buffers in F17, their
+  paths, the withdrawn shape and the model match.
 * ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3 and C3, the CI step times, the
   cause of the early sign-off's time and the branches side by side.
