@@ -6,7 +6,8 @@ commit ``df82066``, with ``build/`` linked to an empty folder. It rebuilt
 every stage from synthesis to the GDS and the views, ran the whole sign-off
 with ``--record`` at level ``prach``, and then the own checks. The sign-off
 gave SIGNOFF PASS and every own check passed, with ``signoff/pending``
-empty. It started at 12:41:37 and the sign-off ended at 13:21:35.
+empty. It started at 12:41:37, the sign-off ended at 13:21:35 and the own
+checks at 13:30:32, 2,935 s in all.
 
 The synthesized netlist and the final DEF are byte for byte those of an
 earlier build of ``f501bed`` (equal md5 sums), and the figures that the run
@@ -30,7 +31,7 @@ global place      9        abstract          5
 detail place      5        views' GDS        0
 clock tree        70       pictures          24
 global route      40       whole sign-off    2,137
-route             29       own checks        about 600
+route             29       own checks        537
 finish            23
 ================  =======  ================  =======
 

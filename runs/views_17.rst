@@ -159,6 +159,34 @@ most optimistic                        +1.55 ps             +1.55 ps
 clock insertion, largest difference    1.76 ps              1.76 ps
 =====================================  ===================  ===================
 
+The same check in the own checks of the closure run F17 printed the same
+figures. Model less flat in ps, worst of each group, V18 and F17:
+
+======  =====  =====  =======  =============================  =============================
+corner  group  ports  dir      setup difference               hold difference
+======  =====  =====  =======  =============================  =============================
+ss      smp    136    input    +0.55 (smp_tvalid[1])          -0.73 (smp_tvalid[1])
+ss      smp    4      output   -1.29 (smp_tready[1])          +0.12 (smp_tready[1])
+ss      ahb    52     input    +0.37 (hwdata[5])              -0.39 (hwdata[6])
+ss      ahb    34     output   -1.13 (hrdata[15])             +0.34 (hrdata[1])
+ss      rpt    1      input    +0.93 (rpt_ready)              -1.43 (rpt_ready)
+ss      rpt    65     output   -1.96 (rpt_data[32])           +1.30 (rpt_data[34])
+tt      smp    136    input    +0.52 (smp_tvalid[1])          -0.62 (smp_tdata[124])
+tt      smp    4      output   -0.76 (smp_tready[3])          -0.11 (smp_tready[2])
+tt      ahb    52     input    +0.24 (haddr[10])              -0.29 (haddr[10])
+tt      ahb    34     output   -1.07 (hrdata[8])              +0.29 (hreadyout)
+tt      rpt    1      input    +1.37 (rpt_ready)              -1.60 (rpt_ready)
+tt      rpt    65     output   -2.21 (rpt_data[14])           +1.55 (rpt_data[42])
+ff      smp    136    input    +0.47 (smp_tdata[26])          -0.59 (smp_tdata[31])
+ff      smp    4      output   -0.63 (smp_tready[3])          +0.20 (smp_tready[1])
+ff      ahb    52     input    +0.18 (haddr[9])               -0.32 (hwdata[17])
+ff      ahb    34     output   -0.65 (hresp)                  +0.19 (hrdata[12])
+ff      rpt    1      input    +1.29 (rpt_ready)              -1.55 (rpt_ready)
+ff      rpt    65     output   -1.92 (rpt_data[31])           +1.43 (rpt_data[14])
+======  =====  =====  =======  =============================  =============================
+
+The clock insertion is as in the V17 table above.
+
 Open
 ----
 
