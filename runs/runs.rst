@@ -272,6 +272,16 @@ macros over the core.
      - 0
      - 0
      - die 235.44 x 158.49 um, 54,795 cells synthesized, 59,669 placed
+   * - F18
+     - ``867af76``
+     - release 1.0: make signoff from a clean checkout with --release,
+       SIGNOFF PASS, own checks passed
+     - +36.1 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - as F17
 
 Records
 -------
@@ -292,6 +302,7 @@ Records
 * ``runs/views_17.rst``: V17 and V18, the hand-off views and their checks against
   the layout.
 * ``runs/closure_17.rst``: F17, the closure run.
+* ``runs/release_18.rst``: F18, the release run of release 1.0.
 * ``runs/energy_banks_17.rst``: the rebanked energy buffers in F17, their
   paths, the withdrawn shape and the model match.
 * ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3 and C3, the CI step times, the
