@@ -1,5 +1,5 @@
-CI time (C0, C1, C2, T1, T2, T3, C3)
-====================================
+CI time (C0, C1, C2, T1, T2, T3, C3, C4)
+========================================
 
 Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
 HOME and an empty build folder, pinned to 8 of the machine's 15 cores
@@ -140,6 +140,22 @@ start and 9.5 at the end. It passed in 942 s:
    ci: early 438 s passed
    ci: function 942 s passed
    ci: total 942 s
+   ci: 5 passed, 0 failed
+
+C4 ran ``.ci/run`` on a clean clone of ``ec1a81f`` with an empty HOME, an
+environment holding only PATH, FLOW_HOME and PDK_ROOT, and the default of 8
+cores (6 jobs for the function checks, 2 cores for the flow branch), with
+the machine otherwise idle (load 0.7 at the start, 3.0 at the end). It
+passed in 603 s:
+
+::
+
+   ci: function 603 s passed
+   ci: flow 58 s passed
+   ci: reset-fanout 2 s passed
+   ci: equivalence 31 s passed
+   ci: early 462 s passed
+   ci: total 603 s
    ci: 5 passed, 0 failed
 
 Open

@@ -282,6 +282,15 @@ macros over the core.
      - 0
      - 0
      - as F17
+   * - C4
+     - ``ec1a81f``
+     - CI, 8 cores, machine otherwise idle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 603 s, early sign-off 462 s
 
 Records
 -------
@@ -305,5 +314,5 @@ Records
 * ``runs/release_18.rst``: F18, the release run of release 1.0.
 * ``runs/energy_banks_17.rst``: the rebanked energy buffers in F17, their
   paths, the withdrawn shape and the model match.
-* ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3 and C3, the CI step times, the
+* ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3, C3 and C4, the CI step times, the
   cause of the early sign-off's time and the branches side by side.
