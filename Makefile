@@ -109,6 +109,7 @@ check-floorplan: global_place
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/eco.mk
 
 ci-flow: global_place check-floorplan
 

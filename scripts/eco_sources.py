@@ -17,15 +17,15 @@ def prefixed(value, prefix):
 
 def main():
     parser = argparse.ArgumentParser(description="copy the sources and apply the ECO's patches to the copy")
-    parser.add_argument("--output", required=True, help="folder of the patched copy, emptied first")
+    parser.add_argument("--output", required=True, help="folder of the patched copy; its copied folders are replaced")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
     output = Path(args.output)
-    if output.exists():
-        shutil.rmtree(output)
-    output.mkdir(parents=True)
+    output.mkdir(parents=True, exist_ok=True)
     for folder in FOLDERS:
+        if (output / folder).exists():
+            shutil.rmtree(output / folder)
         shutil.copytree(folder, output / folder)
     shutil.copy("design.json", output / "design.json")
 

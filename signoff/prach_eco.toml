@@ -13,7 +13,7 @@ gds = "$layout/final.gds"
 
 # release 1.1 is an engineering change on the routed release 1.0
 [frozen]
-start = "$start/final.odb"
+start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER*"]
 reason = "filler cells give way to the new cells and are placed again in the sites that stay free"

@@ -1,0 +1,33 @@
+# release 1.1: ROOT_MASK as an engineering change on the routed 1.0 layout
+# The patches in eco/ are applied to a copy of the sources under
+# build/eco/src, which is synthesized as the ECO's reference netlist. The
+# ECO stage edits the final 1.0 database, and the GDS, the views and the
+# pictures of its layout follow as for 1.0.
+ECO := build/eco
+ECO_SOURCES := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH := $(ECO)/synth
+ECO_NETLIST := $(ECO_SYNTH)/prach.v
+ECO_LAYOUT := $(ECO)/layout
+ECO_VIEWS := $(ECO)/views
+ECO_SOURCE_FILES = design.json $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv tests/*.sv tests/cases/*))
+
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-views eco-backend eco-signoff eco-own-checks
+
+eco-sources:
+	$(call stage,eco_sources,$(ECO_SOURCES)/design.json,$(ECO_PATCHES) $(ECO_SOURCE_FILES) scripts/eco_sources.py,\
+	  $(PYTHON) scripts/eco_sources.py --output $(ECO_SOURCES) $(ECO_PATCHES))
+
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
+eco-synth: setup eco-sources
+	$(call stage,eco_synth,$(ECO_NETLIST),$(ECO_RTL_FILES) $(filter-out $(RTL_FILES),$(SYNTH_INPUTS)) $(MEMORIES),\
+	  $(call synth_command,$(ECO_RTL_FILES),$(ECO_NETLIST)))
+
+ECO_LAYOUT_INPUTS = $(LAYOUT)/final.odb $(ECO_NETLIST) flow/eco_root_mask.tcl $(BACKEND_TIMING)
+eco-layout: finish eco-synth
+	$(call stage,eco_layout,$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT_INPUTS),\
+	  ECO_LAYOUT_DIR=$(ECO_LAYOUT) ECO_NETLIST=$(ECO_NETLIST) $(PNR) flow/eco_root_mask.tcl)
+
+ECO_GDS_COMMAND = $(subst $(LAYOUT)/,$(ECO_LAYOUT)/,$(GDS_COMMAND))
+eco-gds: eco-layout
+	$(call stage,eco_gds,$(ECO_LAYOUT)/final.gds,$(ECO_LAYOUT)/final.def flow/merge_gds.py,$(ECO_GDS_COMMAND))
