@@ -13,10 +13,13 @@ SYNTH_SDC = constraints/prach_func.sdc
 SYNTH_SLVT_LIMIT = 28
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/prach_common.sdc \
   scripts/check_withdrawn.sh scripts/cell_counts.py
-SYNTH_COMMAND = THREADS=$(SYNTH_THREADS) SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl && \
-  scripts/check_withdrawn.sh $(NETLIST) && \
-  python3 scripts/cell_counts.py $(NETLIST) --slvt-limit $(SYNTH_SLVT_LIMIT) \
-    $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $(dir $(NETLIST))units.txt
+# the ECO synthesizes its patched copy with the same script, as
+# $(call synth_command,RTL FILES,NETLIST)
+synth_command = THREADS=$(SYNTH_THREADS) SDC=$(SYNTH_SDC) RTL_FILES="$(1)" NETLIST=$(2) gatesyn tools/synth.tcl && \
+  scripts/check_withdrawn.sh $(2) && \
+  python3 scripts/cell_counts.py $(2) --slvt-limit $(SYNTH_SLVT_LIMIT) \
+    $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $(dir $(2))units.txt
+SYNTH_COMMAND = $(call synth_command,$(RTL_FILES),$(NETLIST))
 
 # place and route
 # a layout script runs as $(PNR) SCRIPT.tcl.
