@@ -1,4 +1,4 @@
-"""Draw the placement by unit, with the macros, the keep-out, the pin edges and a legend."""
+"""Draw the placement by unit, with the macros, the keep-out, the pin edges, the cells new against a start layout and a legend."""
 
 import argparse
 import collections
@@ -23,6 +23,8 @@ MACRO_FILL = 0xE6E6E6
 OUTLINE = 0x505050
 KEEPOUT = 0xC00000
 TEXT = 0x202020
+NEW_FILL = 0xFFD400
+NEW_FRAME = 0x000000
 
 DBU = 0.001
 TEXT_SIZE = 7.5
@@ -30,6 +32,8 @@ TEXT_WEIGHT = 0.2
 HALO = 0.9
 MARGIN = 40.0
 LEGEND_COLUMNS = 3
+RING_RADIUS = 4.5
+RING_WIDTH = 1.5
 
 
 def arguments():
@@ -37,12 +41,13 @@ def arguments():
     parser.add_argument("--units", required=True, help="cells by unit, macros, keep-out and pins from flow/picture.tcl")
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--new-label", default="new cells", help="legend entry of the cells new against the start DEF")
     return parser.parse_args()
 
 
 def read_units(path):
     record = {"units": [], "cells": collections.defaultdict(list), "macros": collections.defaultdict(list),
-              "keepouts": [], "pins": collections.defaultdict(list), "die": None}
+              "keepouts": [], "pins": collections.defaultdict(list), "new": [], "die": None}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -60,6 +65,8 @@ def read_units(path):
                     record["keepouts"].append(db.DBox(*map(float, fields[1:5])))
                 elif kind == "pin":
                     record["pins"][fields[1]].append((fields[2], float(fields[3]), float(fields[4])))
+                elif kind == "new":
+                    record["new"].append(db.DBox(*map(float, fields[2:6])))
                 else:
                     raise ValueError(f"unknown record {kind}")
             except (ValueError, TypeError, IndexError) as error:
@@ -95,8 +102,8 @@ class Drawing:
             region.insert(box.to_itype(DBU))
         self.top.shapes(layer).insert(region.merged())
 
-    def text(self, layer, string, x, y, anchor="left", size=TEXT_SIZE):
-        region = self.font.text(string, DBU, size).sized(round(TEXT_WEIGHT / DBU))
+    def text(self, layer, string, x, y, anchor="left", size=TEXT_SIZE, weight=TEXT_WEIGHT):
+        region = self.font.text(string, DBU, size).sized(round(weight / DBU))
         box = region.bbox().to_dtype(DBU)
         dx = {"left": -box.left, "right": -box.right, "center": -box.center().x}[anchor]
         dy = -box.center().y
@@ -124,6 +131,28 @@ class Drawing:
         view.save_image_with_options(path, width, height, 0, 2, 0, area, False)
 
 
+def discs(centres, radius):
+    region = db.Region()
+    for centre in centres:
+        box = db.DBox(centre.x - radius, centre.y - radius, centre.x + radius, centre.y + radius)
+        region.insert(db.Polygon.ellipse(box.to_itype(DBU), 48))
+    return region.merged()
+
+
+def ring(centre, radius, width):
+    return discs([centre], radius) - discs([centre], radius - width)
+
+
+def draw_new(drawing, boxes):
+    # Each new cell gets a ring, so that a lone cell stays visible at the
+    # scale of the die. Rings that overlap merge into one outline.
+    layer = drawing.layer(NEW_FILL, NEW_FRAME)
+    centres = [box.center() for box in boxes]
+    rings = discs(centres, RING_RADIUS) - discs(centres, RING_RADIUS - RING_WIDTH)
+    drawing.top.shapes(layer).insert(rings)
+    drawing.boxes(layer, boxes)
+
+
 def main():
     options = arguments()
     record = read_units(options.units)
@@ -139,6 +168,8 @@ def main():
     macro_layer = drawing.layer(MACRO_FILL, OUTLINE)
     keepout_layer = drawing.layer(KEEPOUT, KEEPOUT, pattern=5)
     outline_layer = drawing.layer(0xFFFFFF, OUTLINE, pattern=1)
+    if record["new"]:
+        draw_new(drawing, record["new"])
     drawing.halo = drawing.layer(0xFFFFFF)
     text_layer = drawing.layer(TEXT)
     for group, boxes in record["macros"].items():
@@ -181,7 +212,7 @@ def main():
     drawing.boxes(pin_layer, ticks)
 
     # legend
-    # Units go in rows under the die, in data-flow order.
+    # Units go in rows under the die, in data-flow order, and new cells last.
     column_width = (die.width() + 2 * MARGIN) / LEGEND_COLUMNS
     row_height = TEXT_SIZE * 1.5
     top = die.bottom - 6.0 - row_height / 2
@@ -191,7 +222,18 @@ def main():
         swatch = drawing.layer(UNIT_COLOURS[unit])
         drawing.boxes(swatch, [db.DBox(x, y - TEXT_SIZE * 0.4, x + TEXT_SIZE * 0.8, y + TEXT_SIZE * 0.4)])
         drawing.text(text_layer, unit, x + TEXT_SIZE * 1.3, y)
-    rows = -(-len(record["units"]) // LEGEND_COLUMNS)
+    entries = len(record["units"])
+    if record["new"]:
+        x = die.left - MARGIN + column_width * (entries % LEGEND_COLUMNS) + 10.0
+        y = top - row_height * (entries // LEGEND_COLUMNS)
+        swatch = drawing.layer(NEW_FILL, NEW_FRAME)
+        drawing.top.shapes(swatch).insert(ring(db.DPoint(x + TEXT_SIZE * 0.4, y), TEXT_SIZE * 0.5, TEXT_SIZE * 0.2))
+        # The font's zero has a dot inside, which the full weight closes up
+        # into an eight, so this entry is written at half weight.
+        drawing.text(text_layer, f"{options.new_label} ({len(record['new'])})", x + TEXT_SIZE * 1.3, y,
+                     weight=TEXT_WEIGHT / 2)
+        entries += 1
+    rows = -(-entries // LEGEND_COLUMNS)
 
     area = db.DBox(die.left - MARGIN, top - row_height * (rows - 0.5) - 2.0, die.right + MARGIN, die.top + 6.0 + TEXT_SIZE)
     drawing.save(options.output, area, options.width)

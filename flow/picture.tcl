@@ -1,11 +1,12 @@
 set platform $::env(PLATFORM_DIR)
 
 source $::env(MEMORIES)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach lef $memory_lefs {
+lappend lefs {*}$memory_lefs
+foreach lef $lefs {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
@@ -236,6 +237,42 @@ foreach {interface pattern} $interfaces {
     error "no pin matches $pattern for $interface"
   }
   puts "$interface pins by edge: $edges"
+}
+
+# cells new against a start layout
+# The start DEF is read into a database of its own and matched by instance
+# name. Fillers, decaps and taps are left out, because the rows that a
+# change touched are filled again under new names.
+if {[info exists ::env(PICTURE_START_DEF)] && $::env(PICTURE_START_DEF) ne ""} {
+  set start_db [odb::dbDatabase_create]
+  foreach lef $lefs {
+    odb::read_lef $start_db $lef
+  }
+  set start_block [[odb::read_def [$start_db getTech] $::env(PICTURE_START_DEF)] getBlock]
+
+  set added 0
+  set refilled 0
+  foreach inst [$block getInsts] {
+    if {[$start_block findInst [$inst getName]] ne "NULL"} {
+      continue
+    }
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+      incr refilled
+      continue
+    }
+    puts $output "new\t[$inst getName]\t[microns [$inst getBBox]]"
+    incr added
+  }
+  set removed 0
+  foreach inst [$start_block getInsts] {
+    if {[$block findInst [$inst getName]] eq "NULL" && [[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      incr removed
+    }
+  }
+  puts "against $::env(PICTURE_START_DEF): $added cells new, $removed removed, $refilled new fillers and taps left out"
+  if {$added == 0} {
+    error "no cell is new against $::env(PICTURE_START_DEF)"
+  }
 }
 
 close $output
