@@ -71,7 +71,7 @@ detail_place: global_place
 # pins in the DEF, and KLayout draws them. picture-final in flow/backend.mk
 # draws the final layout in the same way.
 PICTURE_INPUTS = flow/picture.tcl flow/picture.py $(MEMORIES)
-picture_command = PICTURE_DEF=$(1).def PICTURE_UNITS=$(1)_floorplan.tsv $(OPENROAD) -no_splash -exit flow/picture.tcl && \
+picture_command = PICTURE_START_DEF= PICTURE_DEF=$(1).def PICTURE_UNITS=$(1)_floorplan.tsv $(OPENROAD) -no_splash -exit flow/picture.tcl && \
   $(PYTHON) flow/picture.py --units $(1)_floorplan.tsv --output $(1)_floorplan.png
 picture: detail_place
 	$(call stage,picture,$(LAYOUT)/placed_floorplan.png,$(LAYOUT)/placed.def $(PICTURE_INPUTS),$(call picture_command,$(LAYOUT)/placed))
@@ -110,6 +110,7 @@ check-floorplan: global_place
 include flow/backend.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/eco_picture.mk
 
 ci-flow: global_place check-floorplan
 
@@ -126,7 +127,7 @@ CI_FLOW_CORES ?= $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) - $(CI_FUNCTION
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_LOGS = build/ci
 
-.PHONY: ci-function ci-early
+.PHONY: ci-function ci-early ci-eco-function ci-eco-early
 
 ci-function:
 	$(SIGNOFF) run signoff/prach.toml --only $(CI_FUNCTION) -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
@@ -134,9 +135,19 @@ ci-function:
 ci-early: global_place
 	$(SIGNOFF) run signoff/prach.toml --early $(LAYOUT)/global_place.def -j $(THREADS) --out build/signoff/ci-early
 
+# The ECO level has its function checks on the patched copy, and its early
+# sign-off on the patched netlist, since CI builds no routed layout for the
+# ECO to start from.
+ci-eco-function: eco-sources
+	$(SIGNOFF) run signoff/prach_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-eco-function
+
+ci-eco-early: eco-synth
+	$(SIGNOFF) run signoff/prach_eco.toml --early $(ECO_NETLIST) -j $(THREADS) --out build/signoff/ci-eco-early
+
 ci:
 	@echo "ci: $(CI_CORES) cores of $$(nproc), $(CI_FUNCTION_JOBS) for the function checks, $(CI_FLOW_CORES) for the flow branch"
-	@CI_MAKE="$(MAKE) --no-print-directory THREADS=$(CI_FLOW_CORES)" scripts/ci.sh $(CI_LOGS)
+	@CI_MAKE="$(MAKE) --no-print-directory THREADS=$(CI_FLOW_CORES)" \
+	  CI_FUNCTION_MAKE="$(MAKE) --no-print-directory THREADS=$(CI_FUNCTION_JOBS)" scripts/ci.sh $(CI_LOGS)
 
 # sign-off
 # The whole sign-off command runs on the final layout, and the project's own
@@ -167,9 +178,16 @@ check-withdrawn:
 	@echo "check-withdrawn: the planted instance was refused"
 	scripts/check_withdrawn.sh $(SYNTH)/prach.v $(FINAL_NETLIST)
 
-# SIGNOFF_FLAGS takes --record or --release for a closure or release run
+# SIGNOFF_FLAGS takes --record or --release for a closure or release run.
+# Both levels are built first, and then signed off one after the other, each
+# followed by the project's own checks on its layout.
 SIGNOFF_FLAGS ?=
-signoff: backend
+signoff: backend eco-backend
+	@failed=""; \
 	$(SIGNOFF) run signoff/prach.toml -D synth=$(SYNTH) -D layout=$(LAYOUT) -j 8 $(SIGNOFF_FLAGS) \
-	  --out build/signoff/prach; \
-	status=$$?; $(MAKE) own-checks && exit $$status
+	  --out build/signoff/prach || failed="$$failed prach"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(SIGNOFF) run signoff/prach_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/prach_eco || failed="$$failed prach_eco"; \
+	$(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
+	echo "signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]

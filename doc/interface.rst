@@ -100,7 +100,7 @@ bits   field
        occasion and this one, in the order of their start flags,
        saturating at 255
 47:40  occasion number
-39:32  number of detection records of this occasion
+39:32  number of detection records of this occasion that were sent
 31:0   0
 =====  =================================================================
 
@@ -141,6 +141,7 @@ address  name          access  reset       fields
 0x034    OCCASIONS     RO      0           31:0 end-of-occasion records sent
 0x038    DROPPED       RO      0           31:0 occasions dropped or aborted
 0x03C    LANES         RO      LANES       7:0 number of correlator lanes
+0x040    ROOT_MASK     RW      0           7:0 bit r mutes root r (release 1.1)
 =======  ============  ======  ==========  ===========================================
 
 STATUS reflects the domains as seen in the hclk domain through two-flip-flop
@@ -152,7 +153,26 @@ renewed continuously by a handshake with the core and may be a few cycles old.
 Both are cleared by a core reset.
 
 Configuration registers are OCCASION, STREAMS, FREQ, SCALE, ZONE, TH_NOISE,
-TH_DET and DET_FLOOR. ROOT_ADDR and ROOT_DATA_LO can be written at any time.
+TH_DET, DET_FLOOR and ROOT_MASK. ROOT_ADDR and ROOT_DATA_LO can be written at
+any time. Every address above 0x040, and every address of the 12-bit range
+that is not a multiple of 4, is unmapped.
+
+ROOT_MASK mutes the detection records of chosen roots while every other root
+keeps its preamble indices. All eight bits are stored as written, and bits of
+roots at or above ROOTS have no effect. The core copies the mask when a run
+starts, so every occasion of a run uses the mask that was set before it. A
+muted root's zones push no detection record, and the end-of-occasion record
+counts only the records that were sent. OCCASIONS, DROPPED, occasion numbers
+and drop counts follow their usual rules.
+
+With ROOT_MASK = 0 the block is cycle- and bit-exact to release 1.0 at every
+port, except for transfers to 0x040, which release 1.0 answers as unmapped.
+With the report link always ready, a masked run sends exactly the unmasked
+run's records less those of the muted roots, on the same edges. Under
+back-pressure a muted zone does not wait for room, so the peak unit can finish
+an occasion and free its energy buffer earlier than without the mask, and
+later drops, drop counts, OCCASIONS and DROPPED can differ from an unmasked
+run.
 
 Responses
 ~~~~~~~~~
@@ -178,8 +198,9 @@ Requests that meet
 ==============================================  ===============================
 case                                            outcome
 ==============================================  ===============================
-configuration write while ENABLE is 1 or a      ERROR, nothing changes
-RUNNING bit is seen high
+configuration write (ROOT_MASK included)        ERROR, nothing changes
+while ENABLE is 1 or a RUNNING bit is seen
+high
 ENABLE = 1 while a RUNNING bit is still seen    ERROR, ENABLE stays 0
 high after ENABLE = 0
 ENABLE = 1 with an inadmissible configuration   ERROR, ENABLE stays 0
@@ -230,6 +251,15 @@ hresetn during traffic                          registers return to defaults;
                                                 read 1 until then, so
                                                 configuration writes and
                                                 ENABLE = 1 are refused
+hresetn during traffic with ROOT_MASK set       ROOT_MASK reads 0; the running
+                                                occasion keeps the mask of its
+                                                run; the next run takes the
+                                                register's value
+core_rst_n or sample_rst_n with ROOT_MASK set   ROOT_MASK unchanged; the core
+                                                copies it again at its next
+                                                start
+muted root while the report link is held        its zones retire without
+                                                waiting for room
 first sample after sample_rst_n ends            accepted at the first edge at
                                                 which ``smp_tready`` is high,
                                                 discarded until the domain has

@@ -287,8 +287,8 @@ ENABLE is synchronized into the core domain by two flip-flops (reset by
 ``RC_C`` or ``RC_H``), with a third for the previous sample.
 
 * A rise of the synchronized ENABLE seen while the core is not running loads
-  the core's copies of OCCASION, STREAMS, SCALE, ZONE, TH_NOISE, TH_DET and
-  DET_FLOOR, and sets the core's RUNNING bit, at the same edge.
+  the core's copies of OCCASION, STREAMS, SCALE, ZONE, TH_NOISE, TH_DET,
+  DET_FLOOR and ROOT_MASK, and sets the core's RUNNING bit, at the same edge.
 * RUNNING is cleared at the edge after a cycle in which the synchronized ENABLE
   is low and the core is idle: the combiner holds no occasion, both sample-store
   banks and both energy buffers are free, and the correlator, energy unit and
@@ -492,6 +492,14 @@ end-of-occasion record is pushed at the first edge after the retirement with
 room in the report buffer. The buffer is free from that edge and the peak unit
 is idle.
 
+Root ``r`` is muted when bit ``r`` of the core's copy of ROOT_MASK is set
+(release 1.1). A muted root is processed on the same edges as any other, but
+none of its zones detects. Each retires at ``C_v`` as a zone without a
+detection, so it pushes no record and never waits for room in the report
+buffer. Bits of roots at or above ROOTS have no effect, and a mask with every
+processed root muted is admissible: each occasion then sends its
+end-of-occasion record alone, with a count of 0.
+
 Report records
 ~~~~~~~~~~~~~~
 
@@ -499,7 +507,7 @@ The record formats are given in the interface description. A detection
 record carries the preamble index ``r * ZONES + v``, the timing advance (the
 peak lag minus ``v * ZONE_LEN``), the occasion number and ``zmax``. An
 end-of-occasion record carries the drop count, the occasion number and the
-number of detection records of the occasion.
+number of detection records of the occasion that were pushed.
 
 Every record carries the number that its occasion took at its start flag
 (see Combiner). Dropped and aborted occasions send no record, so their
@@ -663,6 +671,15 @@ hresetn        The registers return to their defaults, which clears
                then the sample domain stops.
 =============  ============================================================
 
+ROOT_MASK is a configuration register, so a fabric reset returns it to 0
+while the core finishes its occasion with the copy that it took when its run
+started. The next run takes the register's value at its own start. A core
+reset clears the core's state but not the register, and the core takes a new
+copy when it starts again. A sample reset changes neither. The settle count
+of the last CTRL write is cleared by the fabric reset, so a configuration
+write after it is judged on the RUNNING bits alone, which read 1 until the
+domains' true states arrive.
+
 No reset clears a macro's contents, and no reset can cause a macro write.
 
 AHB-Lite slave
@@ -700,8 +717,9 @@ In the data phase:
   that cycle. ROOT_DATA_HI takes the new value only when the transfer
   completes OKAY.
 * Unmapped addresses (including addresses that are not a multiple of 4 and
-  addresses above 0x03C), transfers of other than 32 bits, and writes to
-  read-only registers end with ERROR, with no wait state before it.
+  addresses above 0x040, all 12 bits decoded), transfers of other than 32
+  bits, and writes to read-only registers end with ERROR, with no wait state
+  before it.
 
 Write checks:
 
@@ -713,7 +731,8 @@ CTRL, ENABLE = 1       ENABLE is 0 and any RUNNING bit is seen high or
                        write, or the configuration is not admissible
 CTRL, ENABLE = 0       never
 configuration          ENABLE is 1, any RUNNING bit is seen high, or fewer
-registers              than 16 cycles have passed since the last CTRL write
+registers,             than 16 cycles have passed since the last CTRL write
+ROOT_MASK included
 DET_FLOOR              as configuration registers, or the value is 0
 ROOT_DATA_HI           the core is in reset, or the core refuses (running,
                        or ENABLE seen high)

@@ -14,8 +14,9 @@ scan-flush:
 	SIM="$(CHECK_SIM)" PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_flush.py $(CHECK_NETLIST) \
 	  --work $(CHECKS_DIR)/scan
 
+X_CHECK_RTL ?= rtl
 x-check:
-	SIM="$(CHECK_SIM)" PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/x_check.py --work $(CHECKS_DIR)/x_rtl
+	SIM="$(CHECK_SIM)" PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/x_check.py --rtl $(X_CHECK_RTL) --work $(CHECKS_DIR)/x_rtl
 	@test -f $(CHECK_NETLIST) || { echo "x-check: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
 	SIM="$(CHECK_SIM)" PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/x_check.py $(CHECK_NETLIST) \
 	  --work $(CHECKS_DIR)/x_netlist

@@ -31,3 +31,29 @@ eco-layout: finish eco-synth
 ECO_GDS_COMMAND = $(subst $(LAYOUT)/,$(ECO_LAYOUT)/,$(GDS_COMMAND))
 eco-gds: eco-layout
 	$(call stage,eco_gds,$(ECO_LAYOUT)/final.gds,$(ECO_LAYOUT)/final.def flow/merge_gds.py,$(ECO_GDS_COMMAND))
+
+# views of the ECO's layout, by the 1.0 targets on its folders
+ECO_VIEW_MAKE = $(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) STAMPS=$(ECO)/stamps VIEW_PREREQUISITES=
+eco-views: eco-gds
+	$(ECO_VIEW_MAKE) views
+
+eco-backend: eco-views eco-picture
+
+# the project's own checks on the ECO's netlists and layout
+ECO_CHECKS = $(ECO)/checks
+eco-own-checks: eco-backend
+	$(MAKE) scan-flush NETLIST=$(ECO_LAYOUT)/final.v CHECKS_DIR=$(ECO_CHECKS)
+	$(MAKE) x-check NETLIST=$(ECO_LAYOUT)/final.v CHECKS_DIR=$(ECO_CHECKS) X_CHECK_RTL=$(ECO_SOURCES)/rtl
+	$(MAKE) reset-fanout NETLIST=$(ECO_LAYOUT)/final.v CHECKS_DIR=$(ECO_CHECKS)
+	$(MAKE) check-withdrawn SYNTH=$(ECO_SYNTH) LAYOUT=$(ECO_LAYOUT) FINAL_NETLIST=$(ECO_LAYOUT)/final.v
+	$(PYTHON) scripts/cell_counts.py $(ECO_LAYOUT)/final.v --slvt-limit 28 \
+	  $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $(ECO_LAYOUT)/final_units.txt
+	tail -n 4 $(ECO_LAYOUT)/final_units.txt
+	$(CHECK) --placed $(ECO_LAYOUT)/final.def
+	$(ECO_VIEW_MAKE) check-views
+
+# the ECO's whole sign-off, on its own configuration
+eco-signoff: eco-backend
+	$(SIGNOFF) run signoff/prach_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/prach_eco; \
+	status=$$?; $(MAKE) eco-own-checks && exit $$status
+eco-picture: eco-layout

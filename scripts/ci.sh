@@ -3,7 +3,8 @@ set -u
 
 logs=$1
 make_command=${CI_MAKE:-make}
-steps="function flow reset-fanout equivalence early"
+function_make_command=${CI_FUNCTION_MAKE:-$make_command}
+steps="function eco-early flow reset-fanout equivalence early eco-function"
 
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -13,10 +14,10 @@ echo "ci: load $(cut -d ' ' -f 1-3 /proc/loadavg) at the start"
 # Its output goes to its own log and to the CI log, each line led by the
 # step's name, because the two branches print at the same time.
 step() {
-  local name=$1 target=$2 start status seconds
+  local name=$1 target=$2 command=${3:-$make_command} start status seconds
   start=$(date +%s)
   echo "ci: $name started"
-  $make_command "$target" 2>&1 | tee "$logs/$name.log" | sed -u "s/^/$name: /"
+  $command "$target" 2>&1 | tee "$logs/$name.log" | sed -u "s/^/$name: /"
   status=${PIPESTATUS[0]}
   seconds=$(( $(date +%s) - start ))
   echo "$name $seconds $status" >> "$logs/steps"
@@ -30,8 +31,13 @@ step() {
 
 start=$(date +%s)
 
-step function ci-function &
+# two branches
+# Each level's early sign-off follows the branch before it, on that
+# branch's cores: the ECO's after the function checks, and the ECO's bench
+# after the flow steps.
+{ step function ci-function; step eco-early ci-eco-early "$function_make_command"; } &
 step flow ci-flow && step reset-fanout reset-fanout && step equivalence equivalence && step early ci-early
+step eco-function ci-eco-function
 wait
 
 # summary

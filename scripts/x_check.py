@@ -15,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?", help="a netlist of prach, or the RTL when left out")
     parser.add_argument("--work", default="build/checks/x")
+    parser.add_argument("--rtl", help="folder of the RTL when no netlist is given, rtl/ by default")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     args = parser.parse_args()
 
@@ -31,9 +32,9 @@ def main():
     models = work / "cells.v"
     subprocess.run([sys.executable, str(ROOT / "scripts/cell_models.py"), "--platform", args.platform, str(models)],
                    check=True)
-    design = [Path(args.netlist)] if args.netlist else sorted((ROOT / "rtl").glob("*.sv"))
+    design = [Path(args.netlist)] if args.netlist else sorted(Path(args.rtl or ROOT / "rtl").glob("*.sv"))
     if not design or not design[0].is_file():
-        sys.exit(f"x_check: FAIL, {design[0] if design else 'rtl/*.sv'} is missing")
+        sys.exit(f"x_check: FAIL, {design[0] if design else (args.rtl or 'rtl') + '/*.sv'} is missing")
     sources = [models] + [ROOT / name for name in MACRO_MODELS] + design + [ROOT / "tests/x_check_tb.sv"]
     files = work / "files.f"
     files.write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
@@ -46,7 +47,7 @@ def main():
     seconds = time.time() - start
     lines = [line for line in log.splitlines() if "x_check_tb" in line]
     print("\n".join(lines) if lines else log[-2000:])
-    target = args.netlist or "rtl"
+    target = args.netlist or args.rtl or "rtl"
     if status != 0 or PASS_LINE not in log:
         sys.exit(f"x_check: FAIL {target}, simulation status {status} after {seconds:.0f} s, log in {log_path}")
     print(f"x_check: PASS {target} in {seconds:.0f} s")

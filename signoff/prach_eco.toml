@@ -15,8 +15,6 @@ gds = "$layout/final.gds"
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "filler cells give way to the new cells and are placed again in the sites that stay free"
 
 [[goal]]
 figure = "cells_moved"
@@ -26,13 +24,18 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The change's own estimate is 17 scan flops and 129 gates, and about 250
+# nets whose pins change: its own 146, the register outputs, inputs and
+# data-phase nets that the new gates read, and the clock leaves and chain
+# ends that the new flops join. Repair buffers and the router's reroutes of
+# neighbours may add half again.
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 220
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 375
 
 [[mode]]
 name = "func"
