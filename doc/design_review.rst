@@ -274,3 +274,89 @@ the RTL.
      - ``reset_core`` (no sample accepted during a 10 us core
        reset, and the held flagged sample reported after it); the old
        design accepted 1,229 samples a stream
+
+ROOT_MASK (release 1.1)
+-----------------------
+
+The ROOT_MASK change was reviewed before its RTL patch was written, by a
+reviewer who had no part in it and who was given the requirements, the
+specification and interface description of release 1.0, and the change. The
+cases worked were each root muted alone, all eight muted, a mask with ROOTS
+below 8, mask writes while ENABLE is 1, while a domain still runs and within
+the settle count, a change of mask between runs, a fabric reset alone in
+mid-occasion with a mask set, core and sample resets alone, an access in the
+first cycle after each reset, and the address decode. The findings and their
+fixes are below. The other cases held as specified. The specification and
+interface description carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - ROOT_MASK = 0 was to leave every port exactly as in 1.0. A read of
+       0x040 in 1.0 ends with ERROR and no wait state, and now completes
+       OKAY. A write of 0 takes one wait state and OKAY where 1.0 gave
+       ERROR.
+     - Exactness is stated for every port except transfers to 0x040. The
+       one 1.0 test that read 0x040 as unmapped now reads 0x044.
+     - ``refused_config`` (0x040 mapped; 0x044, 0x07C, 0x080, 0x0C0,
+       0x0FC, 0x400, 0x440, 0x840, 0xC40, 0x041 to 0x043 and sub-word
+       transfers end with ERROR); the other 11 runs unchanged
+   * - M2
+     - high
+     - Report link held, root 0 detecting in zones 0 to 2. With mask 0,
+       zone 2 waits for room and the peak unit keeps its energy buffer.
+       With mask 0x01 the occasion finishes and frees the buffer, so a
+       later occasion is started instead of dropped, and DROPPED, drop
+       counts and OCCASIONS differ from the unmasked run.
+     - The rules are unchanged, and the outcome is stated: a muted zone
+       never waits for room, so counts equal those of the unmasked run only
+       while every push finds room.
+     - ``backpressure`` (root 0 muted with the link held: occasion 816
+       completes and only 819 is dropped, OCCASIONS 12 and DROPPED 806
+       read while held)
+   * - M3
+     - medium
+     - Fabric reset in mid-occasion with mask 0x01. The core's
+       configuration copy belongs to the ENABLE crossing, which the fabric
+       reset clears, so a reader could also clear the mask copy and report
+       root 0 within the same occasion.
+     - The core's copy is loaded at the start of a run and cleared by no
+       fabric reset. Each occasion keeps the mask of its run, ROOT_MASK
+       reads 0, and the next run takes the register's value.
+     - ``reset_fabric`` (occasion finishes muted, ROOT_MASK reads 0 in the
+       first cycle after the reset, a second fabric reset in the peak phase
+       leaves the run's mask)
+   * - M4
+     - medium
+     - ROOTS = 4 with masks 0xF0, 0x0F and 0xFF. Whether bits 7:4 read back
+       as written, and whether ENABLE = 1 is accepted with every processed
+       root muted, was not stated.
+     - All eight bits are stored as written, bits at or above ROOTS have no
+       effect, and no mask makes a configuration inadmissible.
+     - ``silence`` (ROOTS = 4: 0xF0 equals the unmasked records, 0x0F is
+       accepted and sends the end-of-occasion record alone with count 0)
+   * - M5
+     - medium
+     - A ROOT_MASK write 2 to 15 cycles after the fabric reset ends, block
+       idle. The state of the 16-cycle settle count after a fabric reset
+       was not stated.
+     - The fabric reset clears the settle count, so such a write is judged
+       on the RUNNING bits alone.
+     - ``reset_fabric`` (writes swept 0 to 23 cycles after the reset: the
+       first is refused, a later one accepted, each response against the
+       model)
+   * - M6
+     - low
+     - The end-of-occasion count read as the zones that met the rule, and
+       ROOT_MASK was missing from the lists of configuration registers and
+       core copies, with the unmapped range still above 0x03C.
+     - The count is of records sent, and the lists and range are amended.
+     - ``silence`` and ``backpressure`` (counts against the model)
