@@ -892,6 +892,29 @@ sample_phase      the sample clock phase stepped against ``core_clk``, and a
                   tone moved to DC by the NCO
 ================  ==========================================================
 
+Release 1.1 extends seven runs for ROOT_MASK, in the testbench patch of the
+ECO, and keeps the twelve runs:
+
+================  ==========================================================
+run               added contents
+================  ==========================================================
+refused_config    ROOT_MASK written and read back, writes refused while
+                  ENABLE is 1 or a domain still runs, and the decode
+                  (0x044 to 0xC40, unaligned and sub-word transfers)
+enable_toggle     a ROOT_MASK write refused at cycle 14 of the settle count
+                  and accepted at cycle 15
+silence           each root muted alone and all eight against the unmasked
+                  records, and ROOTS = 4 with masks 0xF0 and 0x0F
+reset_fabric      fabric resets with a mask set while an occasion is combined
+                  and in the peak phase, and ROOT_MASK writes swept over the
+                  cycles after a fabric reset
+reset_core        a core reset in mid-correlation with a mask set, and a
+                  mask written during a core reset
+reset_sample      a sample reset in mid-occasion with a mask set
+backpressure      a muted root under a held report link, and the occasion
+                  number reported as 255 and across its second wrap
+================  ==========================================================
+
 Coverage and mutants are measured by the sign-off command on the RTL with
 all runs together. The figures below are from run M17 (see the run records).
 
