@@ -41,20 +41,40 @@ EQCHECK_BUDGET_S = 3600
 EQCHECK_NETLIST = build/layout/global_place.v
 EQCHECK_DIR = build/eqcheck
 
-.PHONY: equivalence
+EQCHECK_RTL = $(RTL_FILES)
+EQCHECK_STAGES = $(dir $(NETLIST))stages
+
+.PHONY: equivalence equivalence-run eco-equivalence
 equivalence: global_place
+	@$(MAKE) --no-print-directory equivalence-run
+
+# the ECO's routed netlist against the patched RTL, with the hints of the
+# patched synthesis. The 1.0 routed netlist, which lacks the change, must
+# be refused first.
+ECO_EQUIVALENCE = $(MAKE) --no-print-directory equivalence-run EQCHECK_RTL="$(ECO_RTL_FILES)" \
+  EQCHECK_STAGES=$(ECO_SYNTH)/stages
+eco-equivalence: eco-layout
+	@if $(ECO_EQUIVALENCE) EQCHECK_NETLIST=$(LAYOUT)/final.v EQCHECK_DIR=$(ECO)/eqcheck_unchanged \
+	    > $(ECO)/eqcheck_unchanged.log 2>&1; then \
+	  cat $(ECO)/eqcheck_unchanged.log; echo "eco-equivalence: the 1.0 netlist passed against the patched RTL"; exit 1; \
+	fi
+	@grep "eqcheck: verdict: NOT-EQUIVALENT" $(ECO)/eqcheck_unchanged.log; \
+	echo "eco-equivalence: the 1.0 netlist was refused against the patched RTL"
+	@$(ECO_EQUIVALENCE) EQCHECK_NETLIST=$(ECO_LAYOUT)/final.v EQCHECK_DIR=$(ECO)/eqcheck
+
+equivalence-run:
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/reference $(EQCHECK_DIR)/netlist
 	@echo "eqcheck: reference from the RTL, log in $(EQCHECK_DIR)/reference.log"
 	@libs="$(LIBS_SS)"; \
 	gatesyn ref --top prach --threads $(EQCHECK_THREADS) $$(printf -- '--lib %s ' $$libs) \
 	  --remove-port scan_out --findings $(EQCHECK_DIR)/reference/findings.txt \
-	  -o $(EQCHECK_DIR)/reference/prach.v $(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 && \
+	  -o $(EQCHECK_DIR)/reference/prach.v $(EQCHECK_RTL) > $(EQCHECK_DIR)/reference.log 2>&1 && \
 	sed -e "s|@LIBS@|$$(printf "'%s', " $$libs | sed 's/, $$//')|" \
 	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" \
 	  tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	@python3 scripts/netlist_without_port.py --top prach --port scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/netlist/prach.v
-	@cp -r $(dir $(NETLIST))stages $(EQCHECK_DIR)/stages
+	@cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/stages
 	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL, log in $(EQCHECK_DIR)/run.log"
 	@cd $$(realpath $(EQCHECK_DIR)) && start=$$(date +%s); \
 	eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
