@@ -50,6 +50,7 @@ eco-own-checks: eco-backend
 	  $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $(ECO_LAYOUT)/final_units.txt
 	tail -n 4 $(ECO_LAYOUT)/final_units.txt
 	$(CHECK) --placed $(ECO_LAYOUT)/final.def
+	$(MAKE) eco-equivalence
 	$(ECO_VIEW_MAKE) check-views
 
 # the ECO's whole sign-off, on its own configuration
