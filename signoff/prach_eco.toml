@@ -1,6 +1,10 @@
 include = "signoff/prach.limits.toml"
 design = "build/eco/src/design.json"
 
+# the multipliers of the lanes come out of the patched synthesis in another
+# structure than in the 1.0 layout, and their proofs need longer
+patience = 4
+
 [vars]
 synth = "build/eco/synth"
 layout = "build/eco/layout"
