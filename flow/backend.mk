@@ -9,7 +9,8 @@ CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 BACKEND_TIMING = flow/scenes.tcl $(TIMING_INPUTS)
 
-.PHONY: cts global_route route finish gds views views_ss views_tt views_ff views_abstract views_gds picture-routed picture-final eco backend
+.PHONY: cts global_route route finish gds views views_ss views_tt views_ff views_shift_ss views_shift_tt views_shift_ff \
+  views_abstract views_gds picture-routed picture-final eco backend
 
 # clock trees, repair and routing
 CTS_INPUTS = $(LAYOUT)/placed.odb flow/cts.tcl tools/clock_tree.tcl $(BACKEND_TIMING)
@@ -37,19 +38,28 @@ gds: finish
 	$(call stage,gds,$(LAYOUT)/final.gds,$(LAYOUT)/final.def flow/merge_gds.py,$(GDS_COMMAND))
 
 # hand-off views
-# Each corner's timing model and parasitics come from a session that loads
-# that corner alone.
+# Each corner's timing models and parasitics come from sessions that load
+# that corner alone, one a mode. The shift model reads the parasitics that
+# the func session of its corner wrote. A layout built elsewhere, such as an
+# engineering change's, is given as LAYOUT, VIEWS and STAMPS with
+# VIEW_PREREQUISITES empty, so that the views follow it without the stages
+# of this flow.
+VIEW_PREREQUISITES ?= finish gds
 VIEW_INPUTS = $(LAYOUT)/final.odb $(TIMING_INPUTS)
-views_ss views_tt views_ff: views_%: finish
-	$(call stage,views_$*,$(VIEWS)/prach_$*.lib,$(VIEW_INPUTS) flow/views_corner.tcl tools/timing_model.tcl,VIEW_CORNER=$* $(PNR) flow/views_corner.tcl)
+VIEW_MODEL_INPUTS = $(VIEW_INPUTS) flow/views_corner.tcl tools/timing_model.tcl
+views_ss views_tt views_ff: views_%: $(VIEW_PREREQUISITES)
+	$(call stage,views_$*,$(VIEWS)/prach_$*.lib,$(VIEW_MODEL_INPUTS),VIEW_CORNER=$* VIEW_MODE=func $(PNR) flow/views_corner.tcl)
 
-views_abstract: finish
+views_shift_ss views_shift_tt views_shift_ff: views_shift_%: views_%
+	$(call stage,views_shift_$*,$(VIEWS)/prach_shift_$*.lib,$(VIEW_MODEL_INPUTS) $(VIEWS)/prach_$*.spef,VIEW_CORNER=$* VIEW_MODE=shift $(PNR) flow/views_corner.tcl)
+
+views_abstract: $(VIEW_PREREQUISITES)
 	$(call stage,views_abstract,$(VIEWS)/prach.lef,$(VIEW_INPUTS) flow/views.tcl,$(PNR) flow/views.tcl)
 
-views_gds: gds
+views_gds: $(VIEW_PREREQUISITES)
 	$(call stage,views_gds,$(VIEWS)/prach.gds,$(LAYOUT)/final.gds,cp $(LAYOUT)/final.gds $(VIEWS)/prach.gds)
 
-views: views_ss views_tt views_ff views_abstract views_gds
+views: views_ss views_tt views_ff views_shift_ss views_shift_tt views_shift_ff views_abstract views_gds
 
 # layout picture
 PICTURE_ROUTED_COMMAND = PICTURE_DEF=$(LAYOUT)/final.def PICTURE=$(LAYOUT)/final.png \
