@@ -51,6 +51,45 @@ def read_lef(path, macro):
     return (float(size.group(1)), float(size.group(2))), pins
 
 
+def read_obstructions(path, macro):
+    text = pathlib.Path(path).read_text()
+    body = re.search(rf"^MACRO {re.escape(macro)}\s*\n(.*?)^END {re.escape(macro)}\b", text, re.S | re.M).group(1)
+    obstructions = {}
+    for section in re.findall(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", body, re.S | re.M):
+        layer = None
+        for line in section.splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER":
+                layer = words[1]
+                obstructions.setdefault(layer, [])
+            elif words[0] == "RECT" and layer is not None and len(words) == 5:
+                obstructions[layer].append(tuple(float(value) for value in words[1:]))
+            else:
+                raise CheckError(f"{path}: OBS: unreadable line '{line.strip()}'")
+    return obstructions
+
+
+def layer_order(tech_lef):
+    return re.findall(r"^LAYER (\S+)\s*\n\s*TYPE (\w+)", pathlib.Path(tech_lef).read_text(), re.M)
+
+
+def read_shapes(def_path, lefs):
+    import klayout.db as db
+
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    config.macro_resolution_mode = 1
+    for kind in ("cell_outlines", "labels", "lef_labels", "blockages", "placement_blockages", "regions"):
+        setattr(config, f"produce_{kind}", False)
+    layout = db.Layout()
+    layout.read(def_path, options)
+    return layout
+
+
 def orient(x, y, orientation):
     return {
         "N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
@@ -149,8 +188,81 @@ def compare(lef_path, def_path, macro):
     return lef_size, lef_pins, edges, faults
 
 
+def compare_obstructions(lef_path, def_path, lefs, macro):
+    import klayout.db as db
+
+    obstructions = read_obstructions(lef_path, macro)
+    layout = read_shapes(def_path, lefs)
+    top = layout.top_cell()
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;",
+                    open(def_path).read(100000), re.M)
+    if top is None or not die:
+        raise CheckError(f"{def_path}: no top cell or no DIEAREA")
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    dbu = layout.dbu
+    indexes = {}
+    for index in layout.layer_indexes():
+        indexes.setdefault(layout.get_info(index).name.split(".")[0], []).append(index)
+
+    blocked = {}
+    for layer, rects in obstructions.items():
+        blocked[layer] = db.Region([db.Box(x0 + round(a / dbu), y0 + round(b / dbu), x0 + round(c / dbu), y0 + round(d / dbu))
+                                    for a, b, c, d in rects])
+    order = layer_order(lefs[0])
+    names = [name for name, _ in order]
+    kinds = dict(order)
+
+    # A cut layer without OBS of its own is blocked where the metal on both
+    # sides of it is, since no via fits there.
+    faults, rows, used = [], [], set()
+    for layer in sorted(indexes, key=lambda name: names.index(name) if name in names else len(names)):
+        extent = db.Box()
+        for index in indexes[layer]:
+            extent += top.bbox(index)
+        if extent.empty():
+            continue
+        used.add(layer)
+        cover = blocked.get(layer)
+        how = "OBS"
+        if cover is None and kinds.get(layer) == "CUT" and layer in names:
+            below, above = names[names.index(layer) - 1], names[names.index(layer) + 1]
+            if below in blocked and above in blocked:
+                cover = blocked[below] & blocked[above]
+                how = f"{below} and {above}"
+        rows.append((layer, how))
+        if cover is None:
+            faults.append(f"layer {layer} carries shapes of the layout and has no OBS")
+            continue
+        hole = db.Region(extent + db.Box(x0, y0, x1, y1)) - cover
+        if hole.is_empty():
+            continue
+        shapes = db.Region()
+        for index in indexes[layer]:
+            shapes.insert(db.Region(top.begin_shapes_rec_overlapping(index, hole.bbox())))
+        open_area = shapes & hole
+        if not open_area.is_empty():
+            first = min((box.left, box.bottom) for box in (polygon.bbox() for polygon in open_area.each()))
+            faults.append(f"layer {layer}: {open_area.area() * dbu * dbu:.3f} um2 of the layout's shapes outside its OBS, "
+                          f"first at ({(first[0] - x0) * dbu:g}, {(first[1] - y0) * dbu:g}) um")
+    return rows, sorted(set(blocked) - used), faults
+
+
 def damage(lef_path, output, kind, macro):
     text = pathlib.Path(lef_path).read_text()
+    if kind == "obs":
+        obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*$)", text, re.S | re.M)
+        layer = re.search(r"^(\s*LAYER M2 ;\s*\n)((?:\s*RECT [^;]*;\s*\n)+)", obs.group(2), re.M) if obs else None
+        if not layer:
+            raise CheckError(f"{lef_path}: no OBS on M2 to shrink")
+
+        def shrunk(match):
+            x1, y1, x2, y2 = (float(value) for value in match.groups())
+            return f"RECT {x1:g} {y1:g} {x2:g} {y2 - 10:g}"
+        rects = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", shrunk, layer.group(2))
+        start = obs.start(2) + layer.start(2)
+        pathlib.Path(output).write_text(text[:start] + rects + text[obs.start(2) + layer.end(2):])
+        print("damaged copy: the OBS of M2 shrunk by 10 um at its north edge")
+        return
     size, pins = read_lef(lef_path, macro)
     name = sorted(pin for pin, value in pins.items() if value["use"] == "SIGNAL")[0]
     pattern = re.compile(rf"^(\s*PIN {re.escape(name)}\s*\n)(.*?)(^\s*END {re.escape(name)}\s*$)", re.S | re.M)
@@ -177,8 +289,10 @@ def main():
     parser = argparse.ArgumentParser(description="compare the LEF abstract with the final DEF")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--cell-lef", nargs="+", required=True,
+                        help="the technology LEF first, then the LEFs of every cell and macro of the DEF")
     parser.add_argument("--macro", default="prach")
-    parser.add_argument("--damage", choices=("move", "rename"), help="write a damaged copy of the LEF and stop")
+    parser.add_argument("--damage", choices=("move", "rename", "obs"), help="write a damaged copy of the LEF and stop")
     parser.add_argument("--output", help="the damaged copy")
     args = parser.parse_args()
 
@@ -187,7 +301,8 @@ def main():
             damage(args.lef, args.output, args.damage, args.macro)
             return 0
         size, pins, edges, faults = compare(args.lef, args.def_path, args.macro)
-    except (CheckError, OSError, ValueError) as error:
+        layers, unused, obstruction_faults = compare_obstructions(args.lef, args.def_path, args.cell_lef, args.macro)
+    except (CheckError, OSError, ValueError, RuntimeError) as error:
         print(f"FAIL abstract: {error}")
         return 1
 
@@ -195,11 +310,16 @@ def main():
     print(f"abstract {args.lef}: {size[0]} x {size[1]} um, {signal} signal pins, "
           f"{len(pins) - signal} supply pins")
     print("signal pins by edge: " + ", ".join(f"{side} {edges[side]}" for side in EDGE_ORDER if side in edges))
+    print("layers of the layout, blocked by their OBS unless named: "
+          + ", ".join(f"{layer} by {how}" if how != "OBS" else layer for layer, how in layers))
+    print(f"OBS on layers that the layout does not use: {' '.join(unused) if unused else 'none'}")
+    faults += obstruction_faults
     for fault in faults:
         print(f"FAIL abstract: {fault}")
     if faults:
         return 1
-    print("PASS abstract: size, pin names, directions, layers, edges and shapes match the layout")
+    print("PASS abstract: size, pin names, directions, layers, edges and shapes match the layout, "
+          "and every layer that the layout uses is blocked over its shapes")
     return 0
 
 
