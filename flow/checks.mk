@@ -29,17 +29,24 @@ reset-fanout:
 
 # hand-off views against the layout
 # Each check first refuses a damaged copy of its view and must name the
-# damage, then runs on the view itself. All four run, and the target fails
-# after them if any did.
-VIEWS_CHECK = build/views_check
+# damage, then runs on the view itself. All run, and the target fails after
+# them if any did. The layout and the views are LAYOUT and VIEWS, so that
+# an engineering change's own are checked in the same way. A damaged model
+# is timed at every corner, with the other corners' models unchanged, and
+# the check of the models then takes the flat timing that it kept.
+VIEWS_CHECK = $(VIEWS)_check
 VIEW_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MEMORIES=$(MEMORIES)
-CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --def $(LAYOUT)/final.def
+CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --def $(LAYOUT)/final.def --cell-lef $(CELL_LEFS)
 CHECK_SDC = $(VIEW_CHECK_ENV) $(PYTHON) scripts/check_sdc.py --netlist $(VIEWS)/prach.v \
   --shift $(VIEWS)/prach_shift.sdc --work $(VIEWS_CHECK)
 CHECK_SPEF = $(VIEW_CHECK_ENV) $(PYTHON) scripts/check_spef.py --netlist $(VIEWS)/prach.v --work $(VIEWS_CHECK)
-CHECK_MODEL = $(VIEW_CHECK_ENV) $(PYTHON) scripts/check_model.py --views $(VIEWS) \
-  --sdc constraints/prach_func.sdc --work $(VIEWS_CHECK) --jobs $(THREADS)
+CHECK_MODEL = $(VIEW_CHECK_ENV) $(PYTHON) scripts/check_model.py --views $(VIEWS) --work $(VIEWS_CHECK) --jobs $(THREADS) \
+  --keep-flat
 CHECK_MODEL_PIN = hready
+CHECK_SHIFT_PIN = scan_in[0]
+CHECK_MACROS = $(PYTHON) scripts/check_macros.py --def $(LAYOUT)/final.def --lef $(CELL_LEFS)
+CHECK_MACROS_MOVED = um, layout at (
+CHECK_GDS = $(PYTHON) scripts/check_gds.py --signoff signoff/prach.toml --layout $(LAYOUT)
 
 # name, command on the damaged copy, line that the refusal must hold
 define refused
@@ -57,21 +64,35 @@ check-views: views
 	$(call refused,moved_pin,$(CHECK_ABSTRACT) --lef $(VIEWS_CHECK)/prach_moved.lef,FAIL abstract: pin)
 	$(CHECK_ABSTRACT) --lef $(VIEWS)/prach.lef --damage rename --output $(VIEWS_CHECK)/prach_renamed.lef
 	$(call refused,renamed_pin,$(CHECK_ABSTRACT) --lef $(VIEWS_CHECK)/prach_renamed.lef,is not in the layout)
+	$(CHECK_ABSTRACT) --lef $(VIEWS)/prach.lef --damage obs --output $(VIEWS_CHECK)/prach_obs_shrunk.lef
+	$(call refused,shrunk_obs,$(CHECK_ABSTRACT) --lef $(VIEWS_CHECK)/prach_obs_shrunk.lef,FAIL abstract: layer M2:)
 	$(CHECK_SDC) --func $(VIEWS)/prach_func.sdc --damage $(VIEWS_CHECK)/prach_func_renamed.sdc
 	$(call refused,renamed_port,$(CHECK_SDC) --func $(VIEWS_CHECK)/prach_func_renamed.sdc,not found)
 	$(CHECK_SPEF) --spef ss=$(VIEWS)/prach_ss.spef --damage $(VIEWS_CHECK)/prach_ss_cut.spef
 	$(call refused,removed_net,$(CHECK_SPEF) --spef ss=$(VIEWS_CHECK)/prach_ss_cut.spef,FAIL spef ss: not annotated)
-	$(CHECK_MODEL) --corners ss --pin $(CHECK_MODEL_PIN) --damage $(VIEWS_CHECK)/scaled_model/prach_ss.lib
-	$(call refused,scaled_arc,$(CHECK_MODEL) --corners ss --models $(VIEWS_CHECK)/scaled_model,FAIL model: ss: $(CHECK_MODEL_PIN) setup)
+	$(CHECK_MODEL) --mode func --pin $(CHECK_MODEL_PIN) --damage $(VIEWS_CHECK)/scaled_model/prach_ss.lib
+	$(call refused,scaled_arc,$(CHECK_MODEL) --mode func --models $(VIEWS_CHECK)/scaled_model,FAIL model: ss: $(CHECK_MODEL_PIN) setup)
+	$(CHECK_MODEL) --mode shift --pin '$(CHECK_SHIFT_PIN)' --offset 10 --damage $(VIEWS_CHECK)/raised_model/prach_shift_ss.lib
+	$(call refused,raised_shift_arc,$(CHECK_MODEL) --mode shift --models $(VIEWS_CHECK)/raised_model,FAIL model: ss: $(CHECK_SHIFT_PIN) setup)
+	$(CHECK_MACROS) --table $(VIEWS)/prach_macros.txt --damage move --output $(VIEWS_CHECK)/prach_macros_moved.txt
+	$(call refused,moved_macro,$(CHECK_MACROS) --table $(VIEWS_CHECK)/prach_macros_moved.txt,$(CHECK_MACROS_MOVED))
+	$(CHECK_MACROS) --table $(VIEWS)/prach_macros.txt --damage remove --output $(VIEWS_CHECK)/prach_macros_cut.txt
+	$(call refused,removed_macro,$(CHECK_MACROS) --table $(VIEWS_CHECK)/prach_macros_cut.txt,of the layout is not in the table)
+	$(CHECK_GDS) --gds $(VIEWS)/prach.gds --damage $(VIEWS_CHECK)/prach_moved.gds
+	$(call refused,moved_shape,$(CHECK_GDS) --gds $(VIEWS_CHECK)/prach_moved.gds,only in the view)
 	@echo "check-views: every damaged copy was refused"
 	@failed=""; \
 	$(CHECK_ABSTRACT) --lef $(VIEWS)/prach.lef || failed="$$failed abstract"; \
 	$(CHECK_SDC) --func $(VIEWS)/prach_func.sdc || failed="$$failed sdc"; \
 	$(CHECK_SPEF) --spef $(foreach corner,ss tt ff,$(corner)=$(VIEWS)/prach_$(corner).spef) || failed="$$failed spef"; \
-	$(CHECK_MODEL) > $(VIEWS_CHECK)/model.txt; status=$$?; cat $(VIEWS_CHECK)/model.txt; \
-	[ $$status -eq 0 ] || failed="$$failed model"; \
+	for mode in func shift; do \
+	  $(CHECK_MODEL) --mode $$mode > $(VIEWS_CHECK)/model_$$mode.txt; status=$$?; cat $(VIEWS_CHECK)/model_$$mode.txt; \
+	  [ $$status -eq 0 ] || failed="$$failed model_$$mode"; \
+	done; \
+	$(CHECK_MACROS) --table $(VIEWS)/prach_macros.txt || failed="$$failed macros"; \
+	$(CHECK_GDS) --gds $(VIEWS)/prach.gds || failed="$$failed gds"; \
 	count=$$(echo $$failed | wc -w); \
-	echo "check-views: $$((4 - count)) passed, $$count failed$${failed:+ (}$$(echo $$failed | tr ' ' ,)$${failed:+)}"; \
+	echo "check-views: $$((7 - count)) passed, $$count failed$${failed:+ (}$$(echo $$failed | tr ' ' ,)$${failed:+)}"; \
 	[ $$count -eq 0 ]
 
 # energy buffer paths
