@@ -26,19 +26,27 @@ its view. The figures are those of run V17 on the layout of commit
    * - layout
      - ``prach.gds``
      - the kit cells merged into the final DEF (``gds``), then copied
-     - not by ``check-views``; DRC and LVS are the sign-off's
+     - equal byte for byte to ``files.gds`` of the sign-off; DRC and LVS
+       are the sign-off's
    * - abstract
      - ``prach.lef``
      - from the final database, every used layer blocked over the die
      - size 235.44 x 158.49 um and all 332 signal and 2 supply pins equal
-       to the final DEF in name, direction, layer, edge and shape
+       to the final DEF in name, direction, layer, edge and shape, and every
+       layer that the DEF uses blocked over its shapes (a cut layer by the
+       metal on both sides)
    * - timing models
-     - ``prach_ss.lib``, ``prach_tt.lib``, ``prach_ff.lib``
-     - one session a corner with only that corner's cells, from the func
-       constraints without the driving cell, shared gate inputs taken one
-       by one as in the flat timing
-     - all 1,746 port figures within 5 ps of flat timing (-2.21 to
-       +1.55 ps), insertion within 1.8 ps (V18)
+     - ``prach_ss.lib``, ``prach_tt.lib``, ``prach_ff.lib`` (func),
+       ``prach_shift_ss.lib``, ``prach_shift_tt.lib``,
+       ``prach_shift_ff.lib`` (shift)
+     - one session a corner and mode with only that corner's cells, from
+       the mode's constraints without the driving cell, shared gate inputs
+       taken one by one as in the flat timing, shift with the parasitics of
+       the corner's func session
+     - func: all 1,746 port figures within 5 ps of flat timing (-2.21 to
+       +1.55 ps), insertion within 1.8 ps (V18); shift: all 1,938 port
+       figures within 5 ps (-4.22 to +3.54 ps), insertion within 1.8 ps
+       (``check-views`` at commit ``f60317d``)
    * - netlist
      - ``prach.v``
      - the final netlist without fillers and taps
@@ -57,7 +65,8 @@ its view. The figures are those of run V17 on the layout of commit
    * - macro placement
      - ``prach_macros.txt``
      - instance, master, location and orientation of the 22 macros
-     - not checked
+     - every macro of the final DEF listed once, with its master, location
+       and orientation, and nothing else
 
 The model check times a wrapper that holds one instance of the model against
 the flat netlist with each corner's SPEF, one corner per session, with the
@@ -67,8 +76,9 @@ port and the minimum and maximum clock insertion, with a bound of 5 ps
 either way. The models are written as the flat timing sees the block, with
 the inputs of a gate that share a net taken one by one. Written with such
 inputs switching together, they were up to 41 ps pessimistic at ``hrdata``
-and ``smp_tready`` (V17). The scan ports carry no timing in func, which is
-the only mode that the models hold.
+and ``smp_tready`` (V17). The scan ports carry no timing in func and are
+held by the shift models, which the check times with the shift constraints,
+each test port against the clock of its chain in the flat netlist.
 
 The level above must read the models with the 5% cell derates of the block's
 constraints. Their clock-to-output arcs are written without derates, while
