@@ -215,10 +215,20 @@ Test
 scan chains, each in one clock domain. ``scan_in[i]`` and ``scan_out[i]`` are
 the ends of chain ``i``. The chains hold mux-D scan flip-flops with an
 inverted output, so a chain passes or inverts the data as its cells and
-repeaters say. The shift simulation of the final netlist (run F17) found
-every chain inverting except chain 4, the hclk chain of 326 flip-flops,
-which is true. The 15 others hold 625 (sample_clk) or 629 (core_clk)
-flip-flops. Shift runs at 100 MHz on every clock.
+repeaters say. In release 1.0 the shift simulation of the final netlist
+(run F17) found every chain inverting except chain 4, the hclk chain of 326
+flip-flops, which is true. The ECO of release 1.1 adds nine hclk flip-flops
+to the end of chain 4 and eight core_clk flip-flops to the end of chain 1,
+so in 1.1 chain 4 holds 335 flip-flops and inverts, chain 1 holds 637, and
+every chain inverts (run N2). The 14 others hold 625 (sample_clk) or 629
+(core_clk) flip-flops. Shift runs at 100 MHz on every clock.
+
+The shift-mode models carry the scan ports' timing, but the models hold no
+flip-flops, so a level above that times them must put each test port on its
+chain's clock (``scan_in[4]`` and ``scan_out[4]`` on ``hclk``, chains 0, 2,
+3 and 10 to 15 on ``sample_clk``, the others on ``core_clk``) rather than
+derive the clock from the chain as ``prach_shift.sdc`` does inside the
+block.
 
 Floorplan
 ---------
