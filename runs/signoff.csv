@@ -13,3 +13,17 @@ prach,setup_slack_ns,0.036074
 prach,synth_cells,54795
 prach,timed_endpoints,41488
 prach,wire_length_um,321379
+prach_eco,bench_group_cycles,195479
+prach_eco,cell_area_um2,8931.31
+prach_eco,core_area_um2,35631.8
+prach_eco,die_area_um2,37314.9
+prach_eco,excepted_endpoints,18544
+prach_eco,exceptions,10
+prach_eco,hold_slack_ns,0.009292
+prach_eco,max_delays_ns,21.638
+prach_eco,period_ns,1
+prach_eco,power_mw,122.79
+prach_eco,setup_slack_ns,0.03151
+prach_eco,synth_cells,54790
+prach_eco,timed_endpoints,41556
+prach_eco,wire_length_um,323532
