@@ -9,11 +9,13 @@ receives.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/views/``, all from the final layout, and ``make check-views`` then
-checks each against that layout. Each check first refuses a damaged copy of
-its view. The figures are those of run V17 on the layout of commit
-``f501bed`` (``runs/views_17.rst``).
+``make views`` builds the hand-off views of release 1.0 from a clean
+checkout into ``build/views/``, all from the final layout, and ``make
+check-views`` then checks each against that layout. ``make eco-views``
+builds those of release 1.1 from the ECO's layout into ``build/eco/views/``,
+and ``make eco-own-checks`` checks them in the same way. Each check first
+refuses a damaged copy of its view. The figures below are those of run V19
+on the 1.0 layout, and the 1.1 figures follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +24,7 @@ its view. The figures are those of run V17 on the layout of commit
    * - view
      - file
      - built
-     - checked (V17)
+     - checked (V19)
    * - layout
      - ``prach.gds``
      - the kit cells merged into the final DEF (``gds``), then copied
@@ -44,9 +46,8 @@ its view. The figures are those of run V17 on the layout of commit
        taken one by one as in the flat timing, shift with the parasitics of
        the corner's func session
      - func: all 1,746 port figures within 5 ps of flat timing (-2.21 to
-       +1.55 ps), insertion within 1.8 ps (V18); shift: all 1,938 port
-       figures within 5 ps (-4.22 to +3.54 ps), insertion within 1.8 ps
-       (``check-views`` at commit ``f60317d``)
+       +1.55 ps), insertion within 1.8 ps; shift: all 1,938 port figures
+       within 5 ps (-4.22 to +3.54 ps), insertion within 1.8 ps
    * - netlist
      - ``prach.v``
      - the final netlist without fillers and taps
@@ -67,6 +68,11 @@ its view. The figures are those of run V17 on the layout of commit
      - instance, master, location and orientation of the 22 macros
      - every macro of the final DEF listed once, with its master, location
        and orientation, and nothing else
+
+The views of release 1.1 passed the same seven checks in V19. Their models
+lie within -2.21 to +1.56 ps of flat timing in func and -4.22 to +3.53 ps in
+shift, and their parasitics annotate 67,494 nets. Port timing and pins are
+those of 1.0, because the ECO changes no port and moves no pin.
 
 The model check times a wrapper that holds one instance of the model against
 the flat netlist with each corner's SPEF, one corner per session, with the
@@ -247,7 +253,9 @@ pins, which the top must connect to its own grid along their whole length.
 Fed so, the block's own static IR drop at 122.8 mW is 1.40% on VDD and 1.31%
 on VSS (run F17). The limit is 3% per rail for the whole path from the bumps,
 and drops add through the hierarchy, so the levels above may take at most
-1.60% on VDD and 1.69% on VSS down to the block's M9 pins.
+1.60% on VDD and 1.69% on VSS down to the block's M9 pins. The ECO of
+release 1.1 leaves these figures as they were (122.8 mW, 1.40% and 1.31% in
+run N2).
 
 The power is an estimate. The macros take 112.1 mW of the 122.8 mW. Of that,
 50.0 mW is the specification's own figure added on top of the macro views,

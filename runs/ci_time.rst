@@ -1,5 +1,5 @@
-CI time (C0, C1, C2, T1, T2, T3, C3, C4)
-========================================
+CI time (C0, C1, C2, T1, T2, T3, C3, C4, C5)
+============================================
 
 Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
 HOME and an empty build folder, pinned to 8 of the machine's 15 cores
@@ -157,6 +157,33 @@ passed in 603 s:
    ci: early 462 s passed
    ci: total 603 s
    ci: 5 passed, 0 failed
+
+Release 1.1 adds the ECO level to CI. Each branch runs one step of it after
+its own: the ECO's early sign-off on the patched synthesized netlist follows
+the function checks, on their cores, and the lock, design and bench checks
+of the patched copy follow the flow steps. C5 ran ``.ci/run`` on a clean
+clone of ``a907fb0`` with an empty HOME, the same reduced environment as C4,
+and ``taskset`` to 6 cores (4 jobs for the function checks, 2 for the flow
+branch), during the last minutes of the ECO's whole sign-off N2 and the
+start of the release run F19 (load 3.5 at the start, 10.7 at the end). It
+passed in 1,173 s:
+
+::
+
+   ci: function 1046 s passed
+   ci: eco-early 127 s passed
+   ci: flow 66 s passed
+   ci: reset-fanout 2 s passed
+   ci: equivalence 35 s passed
+   ci: early 551 s passed
+   ci: eco-function 224 s passed
+   ci: total 1173 s
+   ci: 7 passed, 0 failed
+
+The function checks set the total, as before, and the ECO's early run then
+adds about two minutes. With the default of 8 cores and an idle machine the
+function checks took 603 s in C4, so CI should stay well under 20 minutes
+there, but no such run of the ECO commit was made.
 
 Open
 ----

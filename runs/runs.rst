@@ -291,6 +291,56 @@ macros over the core.
      - 
      - 
      - 603 s, early sign-off 462 s
+   * - N1
+     - ``3b0dbc5``
+     - ECO of release 1.1 on the routed 1.0 layout, whole sign-off of
+       ``prach_eco`` with the 1.0 testbench: bench, coverage, gate
+       simulation and mutants failed on 0x040, record missing
+     - +31.5 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 150 cells added, 275 nets rerouted
+   * - N2
+     - ``464c79a``
+     - ECO with all three patches, whole sign-off of ``prach_eco`` with
+       --record, SIGNOFF PASS
+     - +31.5 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 150 cells added, 0 moved or removed, 59,819 placed
+   * - V19
+     - ``d7fa5cc``
+     - views of 1.0 and of the ECO, shift models added, 7 of 7 view checks
+       passed on each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C5
+     - ``a907fb0``
+     - CI with the ECO level, 6 cores beside N2's last minutes and F19
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,173 s, function checks 1,046 s, ECO bench 224 s
+   * - F19
+     - ``87d4982``
+     - release 1.1: make signoff from a clean checkout with --release, both
+       levels
+     - F19SETUP
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - F19AREA
 
 Records
 -------
@@ -314,5 +364,10 @@ Records
 * ``runs/release_18.rst``: F18, the release run of release 1.0.
 * ``runs/energy_banks_17.rst``: the rebanked energy buffers in F17, their
   paths, the withdrawn shape and the model match.
-* ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3, C3 and C4, the CI step times, the
-  cause of the early sign-off's time and the branches side by side.
+* ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3, C3, C4 and C5, the CI step
+  times, the cause of the early sign-off's time and the branches side by
+  side.
+* ``runs/eco_root_mask.rst``: N1 and N2, the ROOT_MASK engineering change
+  of release 1.1.
+* ``runs/release_19.rst``: F19, the release run of release 1.1, with the
+  worst paths of both levels.
