@@ -60,7 +60,9 @@ clock leaves             the 9 hclk flip-flops on two leaves, 2.5 to 6.8 um
 =======================  ==================================================
 
 The router's first pass on the 248 nets left 46 violations, and its third
-none. The stage runs in about 45 s on 8 threads.
+none. The router also changed the wires of 27 nets whose pins did not
+change, so the sign-off counts 275 rerouted nets (which nets these are was
+not listed). The stage runs in about 45 s on 8 threads.
 
 Timing before and after
 -----------------------
@@ -115,7 +117,9 @@ Coverage is 99.64% of lines (1,369 of 1,374) and 99.35% of branches (770
 of 775), and the mutants 27 of 30 and 20 of 20, with the three survivors of
 1.0 (2, 20 and 22). No mutant of N2 was drawn in the new logic. IR drop is
 1.40% on VDD and 1.31% on VSS at 122.8 mW, clock skew 32.4 ps and port skew
-19.0 ps, as in 1.0.
+19.0 ps, as in 1.0. The release run F19 rebuilt this layout byte for byte
+and gave the same figures at this level with the release bars
+(``runs/release_19.rst``).
 
 What failed first
 -----------------

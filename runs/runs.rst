@@ -333,14 +333,14 @@ macros over the core.
      - 1,173 s, function checks 1,046 s, ECO bench 224 s
    * - F19
      - ``87d4982``
-     - release 1.1: make signoff from a clean checkout with --release, both
-       levels
-     - F19SETUP
+     - release 1.1: make signoff from a clean checkout with --release,
+       SIGNOFF PASS at prach and prach_eco, own checks passed on both
+     - +36.1 ps (1.0), +31.5 ps (1.1)
      - 0
      - +9.3 ps
      - 0
      - 0
-     - F19AREA
+     - 59,669 (1.0) and 59,819 (1.1) placed cells, die 37,315 um2
 
 Records
 -------
