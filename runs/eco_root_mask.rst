@@ -125,8 +125,8 @@ What failed first
 -----------------
 
 * The first stage marked every 1.0 net dont_touch before the edits, and the
-  first connection to such a net stopped it (ODB-0373). The marks now
-  follow the edits and cover only the repair.
+  first connection to such a net stopped it, since a dont_touch net takes
+  no new pin. The marks now follow the edits and cover only the repair.
 * Registers were not found, because the database keeps bus bits escaped
   (``taken_index\[0\]``). Names are escaped before the query.
 * Each new gate's output net had its cell's name, which the netlist reader
@@ -143,7 +143,7 @@ What failed first
   than the 1.0 netlist that the layout keeps. With ``patience = 4`` every
   register was proved (1,789 s). The own check ``eco-equivalence`` also
   proves the routed ECO netlist equal to the patched RTL in 86 s, after it
-  refuses the 1.0 netlist against the same RTL (NOT-EQUIVALENT).
+  refuses the 1.0 netlist against the same RTL as not equivalent.
 * On N1 the 1.0 testbench failed ``refused_config``, which read 0x040 as an
   unmapped address, so bench, coverage, gate simulation and mutants failed
   on that run; the record check failed because the level had no record

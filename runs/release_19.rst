@@ -79,13 +79,14 @@ The own checks of the ECO then passed, and the run ended at 20:16:26 with
    PASS scan-balance: longest chain 637 flops, 4.6% over the mean of 608.9 (9742 / 16), limit 10%
    9 passed, 0 failed, 0 open
    eco-equivalence: the 1.0 netlist was refused against the patched RTL
-   eqcheck: exit 0 after 37 s
    check-views: every damaged copy was refused
    model less flat, over 1938 port figures: from -4.22 ps (scan_in[4] setup at ss) to +3.53 ps (scan_in[4] hold at ss)
    check-views: 7 passed, 0 failed
    signoff: failed: none
 
-The ECO's views hold func models within -2.21 to +1.56 ps of flat timing
+Between the refusal and the view checks, the equivalence check proved the
+ECO's routed netlist equal to the patched RTL in 37 s. The ECO's views hold
+func models within -2.21 to +1.56 ps of flat timing
 and shift models within -4.22 to +3.53 ps, and the 1.0 views -2.21 to
 +1.55 ps and -4.22 to +3.54 ps.
 
