@@ -1,5 +1,5 @@
-CI time (C0, C1, C2, T1, T2, T3, C3, C4, C5)
-============================================
+CI time (C0, C1, C2, T1, T2, T3, C3, C4, C5, C6)
+=================================================
 
 Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
 HOME and an empty build folder, pinned to 8 of the machine's 15 cores
@@ -181,9 +181,24 @@ passed in 1,173 s:
    ci: 7 passed, 0 failed
 
 The function checks set the total, as before, and the ECO's early run then
-adds about two minutes. With the default of 8 cores and an idle machine the
-function checks took 603 s in C4, so CI should stay well under 20 minutes
-there, but no such run of the ECO commit was made.
+adds about two minutes.
+
+C6 ran ``.ci/run`` in the same way on a clean clone of ``6f4419c``, the last
+commit of release 1.1's records, with the default of 8 cores (6 jobs for the
+function checks, 2 for the flow branch) on cores that nothing else used
+(load 0.6 at the start, 3.5 at the end). It passed in 810 s:
+
+::
+
+   ci: function 676 s passed
+   ci: eco-early 126 s passed
+   ci: flow 63 s passed
+   ci: reset-fanout 1 s passed
+   ci: equivalence 29 s passed
+   ci: early 476 s passed
+   ci: eco-function 241 s passed
+   ci: total 810 s
+   ci: 7 passed, 0 failed
 
 Open
 ----

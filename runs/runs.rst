@@ -331,6 +331,15 @@ macros over the core.
      - 
      - 
      - 1,173 s, function checks 1,046 s, ECO bench 224 s
+   * - C6
+     - ``6f4419c``
+     - CI with the ECO level, 8 cores, machine otherwise idle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 810 s, function checks 676 s, ECO bench 241 s
    * - F19
      - ``87d4982``
      - release 1.1: make signoff from a clean checkout with --release,
@@ -364,7 +373,7 @@ Records
 * ``runs/release_18.rst``: F18, the release run of release 1.0.
 * ``runs/energy_banks_17.rst``: the rebanked energy buffers in F17, their
   paths, the withdrawn shape and the model match.
-* ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3, C3, C4 and C5, the CI step
+* ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3, C3, C4, C5 and C6, the CI step
   times, the cause of the early sign-off's time and the branches side by
   side.
 * ``runs/eco_root_mask.rst``: N1 and N2, the ROOT_MASK engineering change
