@@ -111,3 +111,12 @@ energy-paths:
 	    > $(CHECKS_DIR)/energy_paths_$$corner.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/energy_paths_$$corner.log; exit 1; }; \
 	  grep -E "^(Startpoint|Endpoint|Path Type)|slack" $(CHECKS_DIR)/energy_paths_$$corner.rpt; \
 	done
+
+# the testbench of both levels at core_clk periods from 0.9 to 1.0 ns
+# Each level and period gets a scratch design description and configuration
+# under build/periods, which differ from the level's own in the core_clk
+# period alone, and its own sign-off folder.
+BENCH_PERIODS ?= 0.9 0.909 0.95 1.0
+.PHONY: bench-periods
+bench-periods: eco-sources
+	$(PYTHON) scripts/bench_periods.py --periods $(BENCH_PERIODS) --jobs $(THREADS)
