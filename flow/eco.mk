@@ -12,7 +12,7 @@ ECO_LAYOUT := $(ECO)/layout
 ECO_VIEWS := $(ECO)/views
 ECO_SOURCE_FILES = design.json $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv tests/*.sv tests/cases/*))
 
-.PHONY: eco-sources eco-synth eco-layout eco-gds eco-views eco-backend eco-signoff eco-own-checks
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-views eco-backend eco-signoff eco-own-checks eco-rerouted
 
 eco-sources:
 	$(call stage,eco_sources,$(ECO_SOURCES)/design.json,$(ECO_PATCHES) $(ECO_SOURCE_FILES) scripts/eco_sources.py,\
@@ -38,6 +38,36 @@ eco-views: eco-gds
 	$(ECO_VIEW_MAKE) views
 
 eco-backend: eco-views eco-picture
+
+# nets rerouted beyond the touched ones
+# The script compares the wiring of every net in the 1.0 and ECO layouts,
+# takes off the nets in the change report, and tells for each net left
+# what it is and which new wire or cell lies next to its changed wire. It
+# must first refuse a missing DEF, a DEF without a NETS section and a change
+# report without its touched nets. No layout is built here, so LAYOUT and
+# ECO_LAYOUT may name any copy of the two stages.
+ECO_REROUTED = $(PYTHON) scripts/rerouted_nets.py
+ECO_REROUTED_FAULTS = $(ECO_LAYOUT)/rerouted_faults
+eco-rerouted:
+	rm -rf $(ECO_LAYOUT)/rerouted.txt $(ECO_REROUTED_FAULTS)
+	mkdir -p $(ECO_REROUTED_FAULTS)
+	sed '/^COMPONENTS /,$$d' $(LAYOUT)/final.def > $(ECO_REROUTED_FAULTS)/no_nets.def
+	echo "END DESIGN" >> $(ECO_REROUTED_FAULTS)/no_nets.def
+	awk 'NR == 1 { cells = $$3 } NR <= cells + 2' $(ECO_LAYOUT)/eco_change.rpt > $(ECO_REROUTED_FAULTS)/no_nets.rpt
+	@for fault in "missing:$(ECO_REROUTED_FAULTS)/missing.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco_change.rpt:no such DEF file" \
+	    "no_nets_def:$(ECO_REROUTED_FAULTS)/no_nets.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco_change.rpt:no NETS section" \
+	    "no_nets_rpt:$(LAYOUT)/final.def $(ECO_LAYOUT)/final.def $(ECO_REROUTED_FAULTS)/no_nets.rpt:against nets touched"; do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; inputs=$${rest%%:*}; expected=$${rest#*:}; \
+	  if $(ECO_REROUTED) $$inputs --lef $(CHECK_LEFS) > $(ECO_REROUTED_FAULTS)/$$name.log 2>&1; then \
+	    cat $(ECO_REROUTED_FAULTS)/$$name.log; echo "eco-rerouted: the bad input $$name passed"; exit 1; \
+	  fi; \
+	  grep -F "$$expected" $(ECO_REROUTED_FAULTS)/$$name.log || { cat $(ECO_REROUTED_FAULTS)/$$name.log; \
+	    echo "eco-rerouted: $$name failed for another reason"; exit 1; }; \
+	done
+	@echo "eco-rerouted: the three bad inputs were refused"
+	$(ECO_REROUTED) $(LAYOUT)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco_change.rpt \
+	  --lef $(CHECK_LEFS) --output $(ECO_LAYOUT)/rerouted.txt > /dev/null
+	sed -n '1,/^extra nets/p' $(ECO_LAYOUT)/rerouted.txt
 
 # the project's own checks on the ECO's netlists and layout
 ECO_CHECKS = $(ECO)/checks
