@@ -86,13 +86,13 @@ def def_sections(path):
                 yield section, "body", number, words
 
 
-def statements(lines):
+def statements(lines, path):
     # one DEF statement from "-" to ";" at a time
     words = []
     start = None
     for number, line_words in lines:
         if line_words[0] == "-" and words:
-            raise InputError(f"line {start}: statement not closed before line {number}")
+            raise InputError(f"{path}:{start}: statement not closed before line {number}")
         if start is None:
             start = number
         words.extend(line_words)
@@ -101,7 +101,7 @@ def statements(lines):
             words = []
             start = None
     if words:
-        raise InputError(f"line {start}: statement not closed at the end of its section")
+        raise InputError(f"{path}:{start}: statement not closed at the end of its section")
 
 
 def wiring_elements(words, where):
@@ -119,15 +119,16 @@ def wiring_elements(words, where):
             continue
         layer = word
         index += 1
-        taper = ""
+        rule = ""
         points = []
+        shapes = len(elements)
         while index < end:
             word = words[index]
-            if word in ("TAPER",):
-                taper = word
+            if word == "TAPER":
+                rule = word
                 index += 1
-            elif word == "TAPERRULE" or word == "STYLE" or word == "MASK":
-                taper = f"{word} {words[index + 1]}"
+            elif word in ("TAPERRULE", "STYLE", "MASK"):
+                rule = f"{word} {words[index + 1]}"
                 index += 2
             elif word == "(":
                 close = words.index(")", index)
@@ -147,7 +148,7 @@ def wiring_elements(words, where):
                 close = words.index(")", index + 1)
                 dx1, dy1, dx2, dy2 = (int(value) for value in words[index + 2:close])
                 x, y = points[-1][0], points[-1][1]
-                elements.append(("rect", layer, taper, x + dx1, y + dy1, x + dx2, y + dy2))
+                elements.append(("rect", layer, rule, x + dx1, y + dy1, x + dx2, y + dy2))
                 points = []
                 index = close + 1
             elif word in ("NEW", "+", ";"):
@@ -155,14 +156,14 @@ def wiring_elements(words, where):
             elif word == "VIRTUAL":
                 raise InputError(f"{where}: VIRTUAL points are not read")
             elif points:
-                elements.append(("via", layer, taper, points[-1][0], points[-1][1], word))
+                elements.append(("via", layer, rule, points[-1][0], points[-1][1], word))
                 index += 1
             else:
                 raise InputError(f"{where}: cannot read '{word}' after layer {layer}")
         for first, second in zip(points, points[1:]):
             low, high = sorted((first, second))
-            elements.append(("wire", layer, taper) + low + high)
-        if len(points) == 1 and not elements:
+            elements.append(("wire", layer, rule) + low + high)
+        if len(points) == 1 and len(elements) == shapes:
             raise InputError(f"{where}: a lone point on {layer}")
     return elements
 
@@ -249,7 +250,7 @@ class Layout:
             raise InputError(f"{path}: no UNITS DISTANCE MICRONS line")
 
     def read_components(self, lines):
-        for start, words in statements(lines):
+        for start, words in statements(lines, self.path):
             name, master = words[1], words[2]
             if FILLER.match(master):
                 continue
@@ -260,7 +261,7 @@ class Layout:
             self.cells[name] = (master, place)
 
     def read_nets(self, lines):
-        for start, words in statements(lines):
+        for start, words in statements(lines, self.path):
             where = f"{self.path}:{start}"
             name, pins, use, wiring = net_fields(words, where)
             if name in self.nets:
@@ -469,11 +470,10 @@ class Shapes:
         for metal in element_metals(element, self.layers):
             self.boxes[metal].append((box, owner))
 
-    def nearest(self, element, any_layer=False):
+    def nearest(self, element):
         box = element_box(element)
-        metals = self.boxes if any_layer else element_metals(element, self.layers)
         best = (math.inf, None, None)
-        for metal in metals:
+        for metal in element_metals(element, self.layers):
             for other, owner in self.boxes.get(metal, ()):
                 distance = box_distance(box, other)
                 if distance < best[0]:
@@ -481,10 +481,10 @@ class Shapes:
         return best
 
 
-def nearest_of(shapes, elements, any_layer=False):
+def nearest_of(shapes, elements):
     best = (math.inf, None, None)
     for element in elements:
-        found = shapes.nearest(element, any_layer)
+        found = shapes.nearest(element)
         if found[0] < best[0]:
             best = found
     return best
