@@ -60,9 +60,247 @@ clock leaves             the 9 hclk flip-flops on two leaves, 2.5 to 6.8 um
 =======================  ==================================================
 
 The router's first pass on the 248 nets left 46 violations, and its third
-none. The router also changed the wires of 27 nets whose pins did not
-change, so the sign-off counts 275 rerouted nets (which nets these are was
-not listed). The stage runs in about 45 s on 8 threads.
+none. The router also changed the wires of 28 nets whose pins did not
+change, which the next section lists. The stage runs in about 45 s on 8
+threads.
+
+Nets rerouted beyond the touched ones
+-------------------------------------
+
+``make eco-rerouted`` runs ``scripts/rerouted_nets.py`` on the final 1.0
+DEF, the ECO's final DEF and the ECO's change report. The script compares
+the routed wiring of every net in the NETS section (layers, points, vias and
+patches, with SPECIALNETS left out), takes off the touched nets of the
+change report, and prints for each net left its kind, its unit, its driver
+and loads, and the distances from its changed wires to the touched nets'
+wires and to the new cells. Distances are in plan view, from centre line to
+centre line, on the same metal layer. The target first refuses a missing
+DEF, a DEF without a NETS section and a change report without its touched
+nets. The figures below come from the target at commit ``57c7548``, run on
+copies of the ``layout`` and ``eco/layout`` folders of F19's build::
+
+   make eco-rerouted LAYOUT=build/rel19/layout ECO_LAYOUT=build/rel19/eco/layout
+
+The two DEFs are F19's (md5 ``bcf91205...`` and ``6ac96717...``), and they
+are byte for byte the ``start.def`` and ``final.def`` that the frozen check
+of F19 dumped. The list begins:
+
+::
+
+   nets whose wiring differs 276: 126 changed, 150 new, 0 removed
+   new nets without wiring 1 eco_root_mask_copy_inverted_y
+   nets with the same wiring written in another order 0
+   touched nets 248: 150 new, 98 in the start DEF
+   touched nets 248: wiring differs 248, same wiring 0, not in the final DEF 0
+   extra nets 28
+
+276 nets differ, and 28 of them are not touched. One touched net has no wire
+at all: ``eco_root_mask_copy_inverted_y``, the output of the inverter
+``eco_root_mask_copy_inverted``, which the ECO script adds but never
+connects to a load. The 247 touched nets that have wires and the 28 extra
+nets make the 275 of ``nets_rerouted``, so the sign-off appears to count
+only nets that have wires in the final layout. The 27 that this record gave
+before was 275 less 248.
+
+All 28 are signal nets, one of them a branch of the scan-enable tree, and
+none is a clock net. Eighteen belong to the configuration registers (most
+of them ``cfg_zone_len`` and its next-state logic, which also feeds the
+core's copies), four to the core's control and handshake, two to the peak
+unit and four to the correlator. Each one's changed wires lie in gcells that
+hold new wires of touched nets (all of their gcells for 21 of the 28), and
+24 of them have a changed wire over a new cell.
+
+====  ======================================================
+nets  evidence, by the nearest touched wire on the same layer
+====  ======================================================
+10    old wire covered by a touched net's new wire (all on M2)
+4     old wire closer than one track to a touched net's new
+      wire (0.027 to 0.036 um, pitch 0.036 or 0.048 um)
+1     new wire on a touched net's destroyed wire
+1     new wire on another extra net's old wire
+12    a track or more from every touched net's new wire
+      (0.036 to 0.072 um)
+====  ======================================================
+
+The likely cause of all 28 is the router's repair, which rips up and routes
+again the wires around a violation, neighbours included. The first pass's
+46 violations held 10 shorts on M2, as many as the nets of the first row,
+but the router keeps only its last pass's violations (``eco_drc.rpt`` is
+empty), so no violation was traced to a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - kind
+     - unit
+     - connects
+     - evidence
+   * - ``_000001_``
+     - signal
+     - registers
+     - QN of ``cfg_reps[0]`` to 7 gate inputs and the scan input of
+       ``cfg_streams[0]``
+     - old M4 wire 0.036 um from the new wire of ``_009397_`` (pitch
+       0.048 um)
+   * - ``_000022_``
+     - signal
+     - registers
+     - QN of ``cfg_freq[14]`` to 3 gate inputs and the scan input of
+       ``cfg_freq[7]``
+     - old M3 wire 0.027 um from ``eco_root_mask_next_3_y``
+   * - ``_000029_``
+     - signal
+     - registers
+     - QN of ``cfg_zone_len[1]`` to 9 gate inputs and the scan input of
+       ``cfg_th_det[6]``
+     - 0.036 um from ``eco_core_root_mask_inverted_6`` on M2
+   * - ``_000031_``
+     - signal
+     - registers
+     - QN of ``cfg_zone_len[3]`` to 8 gate inputs and the scan input of
+       ``cfg_zone_len[8]``
+     - old M2 wire 0.027 um from ``net372``
+   * - ``_000032_``
+     - signal
+     - registers
+     - QN of ``cfg_zone_len[4]`` to its inverter and the buffer before the
+       scan input of ``taken_mask``
+     - 0.036 um from ``eco_core_root_mask_next_6_y`` on M2
+   * - ``_000034_``
+     - signal
+     - registers
+     - QN of ``cfg_zone_len[6]`` to 6 gate inputs and the scan input of
+       ``cfg_zone_len[4]``
+     - old M2 wire under ``eco_core_root_mask_inverted_6``
+   * - ``_000035_``
+     - signal
+     - registers
+     - QN of ``cfg_zone_len[7]`` to 4 gate inputs and the scan input of
+       ``sample_running_sync.stage2``
+     - 0.072 um from ``eco_core_root_mask_next_7_y`` on M3
+   * - ``_000036_``
+     - signal
+     - registers
+     - QN of ``cfg_zone_len[8]`` to 4 gate inputs and the scan input of
+       ``cfg_th_det[4]``
+     - 0.072 um from ``_009420_`` on M3
+   * - ``_000242_``
+     - signal
+     - registers
+     - QN of ``cfg_groups[0]`` to 2 gate inputs and the scan input of
+       ``cfg_zones[4]``
+     - 0.048 um from ``eco_index_writable_y`` on M5, 0.213 um from the new
+       cell ``eco_write_ready``
+   * - ``_009096_``
+     - signal
+     - core.control
+     - QN of ``roots[1]`` to 3 gate inputs and the scan input of
+       ``det_floor[15]``
+     - old M2 wire under ``_000747_``
+   * - ``_009982_``
+     - signal
+     - core.correlator, energy buffer 0
+     - ``rd_out[0]`` of bank 0 to one gate before ``read_data[0]``
+     - old M2 wire under ``eco_core_root_mask_inverted_3``
+   * - ``_020595_``
+     - signal
+     - registers
+     - inverted ``cfg_zone_len[4]`` to 12 gate inputs, the next states of
+       ``cfg_zone_len[4]`` and of the core's copy among them
+     - 0.036 um from ``_009420_`` on M3
+   * - ``_020625_``
+     - signal
+     - registers
+     - an inverter to the next states of ``cfg_th_det[9]`` and of the
+       core's copy
+     - old M2 wire under ``eco_core_root_mask_next_0_y``
+   * - ``_020753_``
+     - signal
+     - registers
+     - an inverter to the next states of ``cfg_cp_len[1]`` and of the
+       core's copy
+     - 0.048 um from ``eco_root_mask_inverted_7`` on M4
+   * - ``_021588_``
+     - signal
+     - registers
+     - an inverter to 13 gate inputs of the zone-length logic, the next
+       state of ``cfg_zone_len[0]`` among them
+     - old M2 wire under ``eco_core_root_mask_keep_2_y``
+   * - ``_021599_``
+     - signal
+     - core.correlator, replica store
+     - ``wd_in[49]`` of both replica memories and the next states of
+       ``root_data_high[17]`` and ``root_held_high[17]``
+     - new M4 wire on the destroyed wire of ``net3613``, 0.468 um from the
+       new cell ``eco_hrdata_9``
+   * - ``_033885_``
+     - signal
+     - core.correlator, sequencer
+     - an inverter to one gate, two gates from the sequencer's registers
+     - 0.057 um from ``eco_root_mask_keep_0_y`` on M3, 1.528 um from the
+       new cell ``eco_root_mask_keep_1``
+   * - ``_034590_``
+     - signal
+     - core.control
+     - the AND3 of the run start to an inverter and two repair buffers,
+       which load 22 of the core's copies of ``th_det`` and ``th_noise``
+     - 0.036 um from ``clknet_leaf_31_core_clk`` on M2
+   * - ``_034702_``
+     - signal
+     - registers
+     - an AO32 to 3 gates of the zone-length logic
+     - old M2 wire under ``eco_core_root_mask_keep_3_y``
+   * - ``_036967_``
+     - signal
+     - core.control
+     - an OR2 to 5 gate inputs of the control and peak logic
+     - old M2 wire under ``eco_core_root_mask_inverted_2``
+   * - ``_043814_``
+     - signal
+     - registers
+     - an OA222 to the read-data gate before ``eco_hrdata_3``
+     - 0.036 um from ``_009110_`` on M3
+   * - ``_047080_``
+     - signal
+     - core.handshake, core.control
+     - an inverter to 6 gates before ``enable_sync.stage1``,
+       ``enable_previous`` and the handshake registers
+     - old M2 wire under ``net372``
+   * - ``_050129_``
+     - signal
+     - core.peak
+     - an AND4 to the gate before ``multiply_step[1]``
+     - old M2 wire under ``_000746_``
+   * - ``_059281_``
+     - signal
+     - lane 0
+     - an XNOR2 to D of ``product_qq[8]``
+     - old M3 stub 0.030 um from ``eco_core_root_mask_inverted_6``; its M4
+       detour of 1.0 became one M2 wire, 8.451 um from the nearest new cell
+   * - ``net626``
+     - signal
+     - registers
+     - a repair inverter of ``cfg_zone_len[7]`` to 7 gate inputs
+     - new M3 wire on the old wire of ``_000035_``, old wire 0.036 um from
+       ``clknet_leaf_31_core_clk``
+   * - ``net627``
+     - signal
+     - registers
+     - a repair inverter of ``cfg_zone_len[8]`` to 4 gates, its next state
+       among them
+     - 0.036 um from ``eco_core_root_mask_inverted_6`` on M2
+   * - ``net658``
+     - signal
+     - registers
+     - a repair inverter of ``cfg_zones[0]`` to 14 gates, the next states
+       of ``cfg_zones[0]`` and of the core's copy among them
+     - 0.036 um from ``eco_core_root_mask_inverted_4`` on M3
+   * - ``net96``
+     - signal (scan enable)
+     - core.peak
+     - a scan-enable buffer to 18 SE pins, 14 of them in the peak unit
+     - old M2 wire under ``eco_root_select_0_2_y``
 
 Timing before and after
 -----------------------
@@ -160,3 +398,12 @@ row stands in ``signoff/pending``, and the whole run judges them on the
 routed layout (exceptions passed in N1 and N2). The testbench's 12 runs
 took 48.7 s together on the RTL in N2, against the 40 s that the sign-off
 asks, which lengthens the gate simulation and the mutants.
+
+Which violation of the router's first pass moved each of the 28 extra nets
+was not determined, and the 12 nets that lie a track or more from every
+touched wire show no conflict that a centre-line distance can show (via
+enclosures and end-of-line rules were not measured). The sign-off's rule
+for ``nets_rerouted`` was not read, so the match of its 275 with the 247
+wired touched nets and the 28 extra nets rests on the count alone. The
+inverter ``eco_root_mask_copy_inverted`` drives nothing. It is one of the
+150 added cells, changes no function and stays in the released layout.
