@@ -150,3 +150,27 @@ reason = "the error bit is set with the acknowledge and held while it is high; t
 scheme = "qualified"
 from = ["stream[*].fifo.entries"]
 reason = "FIFO words are read only below the write pointer as seen through the Gray pointer synchronizer, so an entry is static when the core reads it"
+
+# faults in the ECO's own logic, each one changed line of the RTL patch,
+# from which make rebuilds the patched copy
+[[fault]]
+patch = "tests/faults/mute_tied_off.patch"
+build = "make eco-sources"
+fails = "bench:run/test=silence"
+
+# the live register and the core's copy differ only when a fabric reset
+# clears the register during a run
+[[fault]]
+patch = "tests/faults/mask_not_copied.patch"
+build = "make eco-sources"
+fails = "bench:run/test=reset_fabric"
+
+[[fault]]
+patch = "tests/faults/mask_address_alias.patch"
+build = "make eco-sources"
+fails = "bench:run/test=refused_config"
+
+[[fault]]
+patch = "tests/faults/mask_write_unguarded.patch"
+build = "make eco-sources"
+fails = "bench:run/test=refused_config"
