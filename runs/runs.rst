@@ -350,6 +350,16 @@ macros over the core.
      - 0
      - 0
      - 59,669 (1.0) and 59,819 (1.1) placed cells, die 37,315 um2
+   * - N3
+     - ``33b346a``
+     - faults of ``prach_eco`` (``--only faults``): the four ROOT_MASK
+       faults, each caught by its named bench run, clean copy passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 faults caught, 578 s
 
 Records
 -------
@@ -380,3 +390,5 @@ Records
   of release 1.1.
 * ``runs/release_19.rst``: F19, the release run of release 1.1, with the
   worst paths of both levels.
+* ``runs/eco_faults.rst``: N3, the faults planted in the ROOT_MASK logic
+  and the bench runs that catch them.
