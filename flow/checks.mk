@@ -112,6 +112,43 @@ energy-paths:
 	  grep -E "^(Startpoint|Endpoint|Path Type)|slack" $(CHECKS_DIR)/energy_paths_$$corner.rpt; \
 	done
 
+# budgets of the 1.1 GHz grade
+# The routed netlists of both levels are timed at SS on the parasitics of
+# the last whole sign-off, at the release's core period and at the
+# grade's, and hold at FF with the grade's failing cones in SLVT. The
+# cells on failing paths are then counted by unit. A missing SPEF must be
+# refused first.
+GRADE := build/grade
+GRADE_SIGNOFF ?= build/signoff
+GRADE_PERIOD = 909
+GRADE_UNCERTAINTY = 27.3
+GRADE_THREADS ?= 4
+GRADE_LEVELS = prach:$(LAYOUT) prach_eco:$(ECO_LAYOUT)
+grade_run = GRADE_NETLIST=$(1) GRADE_SPEF=$(2) GRADE_CORNER=$(3) GRADE_PERIOD=$(4) GRADE_UNCERTAINTY=$(5) \
+  GRADE_OUT=$(6) GRADE_SWAP=$(7) sta -threads $(GRADE_THREADS) -no_splash -exit scripts/grade_budget.tcl > $(6).log 2>&1 \
+  || { tail -n 5 $(6).log; echo "grade-budget: failed, log in $(6).log"; exit 1; }
+.PHONY: grade-budget
+grade-budget: setup
+	@rm -rf $(GRADE) && mkdir -p $(GRADE)
+	@if ( $(call grade_run,$(LAYOUT)/final.v,$(GRADE)/missing.spef,SS,$(GRADE_PERIOD),$(GRADE_UNCERTAINTY),$(GRADE)/refused,) ) \
+	    > /dev/null; then \
+	  echo "grade-budget: a missing SPEF was not refused"; exit 1; \
+	fi
+	@grep -F "cannot read $(GRADE)/missing.spef" $(GRADE)/refused.log
+	@echo "grade-budget: the missing SPEF was refused"
+	@for level in $(GRADE_LEVELS); do \
+	  name=$${level%%:*}; layout=$${level#*:}; parasitics=$(GRADE_SIGNOFF)/$$name/parasitics; out=$(GRADE)/$$name; \
+	  cone=$$out/ss_$(GRADE_PERIOD)/failing_cells.txt; \
+	  mkdir -p $$out; \
+	  $(call grade_run,$$layout/final.v,$$parasitics/SS.spef,SS,1000,30,$$out/ss_1000,); \
+	  $(call grade_run,$$layout/final.v,$$parasitics/SS.spef,SS,$(GRADE_PERIOD),$(GRADE_UNCERTAINTY),$$out/ss_$(GRADE_PERIOD),); \
+	  $(call grade_run,$$layout/final.v,$$parasitics/FF.spef,FF,$(GRADE_PERIOD),$(GRADE_UNCERTAINTY),$$out/ff_$(GRADE_PERIOD),$$cone); \
+	  $(PYTHON) scripts/cell_counts.py $$layout/final.v --depth 3 --instances $$cone \
+	    $$(for lib in $(LIBS_SS); do echo --lib $$lib; done) > $$out/failing_units.txt || exit 1; \
+	  cat $$out/ss_1000/summary.txt $$out/ss_$(GRADE_PERIOD)/summary.txt $$out/ff_$(GRADE_PERIOD)/summary.txt \
+	    $$out/failing_units.txt; \
+	done
+
 # the testbench of both levels at core_clk periods from 0.9 to 1.0 ns
 # Each level and period gets a scratch design description and configuration
 # under build/periods, which differ from the level's own in the core_clk

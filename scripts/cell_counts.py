@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--lib", type=pathlib.Path, action="append", required=True)
     parser.add_argument("--depth", type=int, default=2, help="levels of hierarchy that name a unit")
     parser.add_argument("--slvt-limit", type=float, help="fail if the SLVT share of standard cells is above this percentage")
+    parser.add_argument("--instances", type=pathlib.Path, help="count only the instances named first on each line")
     arguments = parser.parse_args()
 
     outputs = output_pins(arguments.lib)
@@ -82,8 +83,17 @@ def main():
     for name in cells:
         units.setdefault(name, "(top)")
 
+    chosen = None
+    if arguments.instances:
+        chosen = {line.split()[0] for line in arguments.instances.read_text().splitlines() if line.strip()}
+        missing = chosen - {name.lstrip("\\") for name in cells}
+        if missing:
+            sys.exit(f"cell_counts: {len(missing)} listed instances are not in the netlist, such as {sorted(missing)[0]}")
+
     table = collections.defaultdict(collections.Counter)
     for name, (master, _) in cells.items():
+        if chosen is not None and name.lstrip("\\") not in chosen:
+            continue
         row = table[units[name]]
         row["cells"] += 1
         flavour = re.search(r"_ASAP7_75t_(\w+)$", master)
@@ -101,7 +111,7 @@ def main():
         print(f"{unit:<40}" + "".join(f"{table[unit][column]:>10}" for column in columns))
     print(f"{'total':<40}" + "".join(f"{total[column]:>10}" for column in columns))
     standard = total["cells"] - total["macros"]
-    share = 100.0 * total["SLVT"] / standard
+    share = 100.0 * total["SLVT"] / standard if standard else 0.0
     print(f"SLVT share {share:.1f}% of {standard} standard cells")
     if arguments.slvt_limit is not None and share > arguments.slvt_limit:
         print(f"FAIL SLVT share {share:.1f}% is above {arguments.slvt_limit:g}%")
