@@ -116,7 +116,8 @@ energy-paths:
 # The routed netlists of both levels are timed at SS on the parasitics of
 # the last whole sign-off, at the release's core period and at the
 # grade's, and hold at FF with the grade's failing cones in SLVT. The
-# cells on failing paths are then counted by unit. A missing SPEF must be
+# cells on failing paths are then counted by unit. A missing SPEF, and a
+# netlist whose lane product registers have their D pins cut, must be
 # refused first.
 GRADE := build/grade
 GRADE_SIGNOFF ?= build/signoff
@@ -124,6 +125,7 @@ GRADE_PERIOD = 909
 GRADE_UNCERTAINTY = 27.3
 GRADE_THREADS ?= 4
 GRADE_LEVELS = prach:$(LAYOUT) prach_eco:$(ECO_LAYOUT)
+GRADE_CUT = sed -e '/\.u_lane\.product_[^ ]*\$$_DFF_P_ /{n;n;s/\.D([^)]*)/.D()/}'
 grade_run = GRADE_NETLIST=$(1) GRADE_SPEF=$(2) GRADE_CORNER=$(3) GRADE_PERIOD=$(4) GRADE_UNCERTAINTY=$(5) \
   GRADE_OUT=$(6) GRADE_SWAP=$(7) sta -threads $(GRADE_THREADS) -no_splash -exit scripts/grade_budget.tcl > $(6).log 2>&1 \
   || { tail -n 5 $(6).log; echo "grade-budget: failed, log in $(6).log"; exit 1; }
@@ -136,6 +138,13 @@ grade-budget: setup
 	fi
 	@grep -F "cannot read $(GRADE)/missing.spef" $(GRADE)/refused.log
 	@echo "grade-budget: the missing SPEF was refused"
+	@$(GRADE_CUT) $(LAYOUT)/final.v > $(GRADE)/cut.v
+	@if ( $(call grade_run,$(GRADE)/cut.v,$(GRADE_SIGNOFF)/prach/parasitics/SS.spef,SS,$(GRADE_PERIOD),$(GRADE_UNCERTAINTY),$(GRADE)/cut,) ) \
+	    > /dev/null; then \
+	  echo "grade-budget: a netlist without lane products was not refused"; exit 1; \
+	fi
+	@grep -F "no path for lane multiplier" $(GRADE)/cut.log
+	@echo "grade-budget: the netlist with the lane products cut was refused"
 	@for level in $(GRADE_LEVELS); do \
 	  name=$${level%%:*}; layout=$${level#*:}; parasitics=$(GRADE_SIGNOFF)/$$name/parasitics; out=$(GRADE)/$$name; \
 	  cone=$$out/ss_$(GRADE_PERIOD)/failing_cells.txt; \

@@ -13,7 +13,7 @@ foreach input [list $netlist $spef $constraints $common $::env(MEMORIES)] {
 }
 file mkdir $out
 set report $out/paths.rpt
-file delete $report
+file delete $report $out/hold.rpt
 set summary [open $out/summary.txt w]
 
 proc note {line} {
@@ -23,12 +23,12 @@ proc note {line} {
 proc ps {value} {
   format %.1f $value
 }
-proc paths {args} {
-  set found [find_timing_paths -sort_by_slack {*}$args]
+proc worst_path {label args} {
+  set found [find_timing_paths -sort_by_slack -group_path_count 1 {*}$args]
   if {[llength $found] == 0} {
-    error "grade_budget: no path for $args"
+    error "grade_budget: no path for $label"
   }
-  return $found
+  return [lindex $found 0]
 }
 proc report_path {file label args} {
   set channel [open $file a]
@@ -128,7 +128,7 @@ note "$netlist at $corner, core_clk $period ps with $uncertainty ps of setup unc
 # hold
 # A list of cells from the slow corner's run can be swapped to SLVT first,
 # to show what that swap does to hold.
-set hold [lindex [paths -path_delay min -group_path_count 1] 0]
+set hold [worst_path hold -path_delay min]
 note "hold: worst [ps [get_property $hold slack]] ps, [get_full_name [get_property $hold endpoint]]"
 report_path $out/hold.rpt "worst hold" -path_delay min
 if {[info exists ::env(GRADE_SWAP)] && $::env(GRADE_SWAP) ne ""} {
@@ -136,7 +136,7 @@ if {[info exists ::env(GRADE_SWAP)] && $::env(GRADE_SWAP) ne ""} {
   set names [lmap line [split [string trim [read $channel]] \n] {lindex $line 0}]
   close $channel
   slvt_swap $names
-  set hold [lindex [paths -path_delay min -group_path_count 1] 0]
+  set hold [worst_path hold -path_delay min]
   note "hold with $swapped cells of [file tail $::env(GRADE_SWAP)] in SLVT: worst [ps [get_property $hold slack]] ps,\
     [get_full_name [get_property $hold endpoint]]"
   report_path $out/hold.rpt "worst hold with the cells in SLVT" -path_delay min
@@ -148,7 +148,7 @@ if {$corner ne "SS"} {
 
 # setup of every clock
 foreach clock {core_clk sample_clk hclk} {
-  set worst [lindex [paths -path_delay max -path_group $clock -group_path_count 1] 0]
+  set worst [worst_path "setup of $clock" -path_delay max -path_group $clock]
   note "setup $clock: worst [ps [get_property $worst slack]] ps"
 }
 
@@ -209,7 +209,7 @@ foreach buffer {0 1} {
 # A path found by one search is gone after the next, so the pins, cells,
 # arrival and slack of each are kept.
 foreach {label selection} $named {
-  set worst [lindex [paths -path_delay max -group_path_count 1 {*}$selection] 0]
+  set worst [worst_path $label -path_delay max {*}$selection]
   set through {}
   set names {}
   foreach point [get_property $worst points] {
@@ -239,11 +239,11 @@ foreach label {"lane multiplier" "peak detection"} {
 
 # crossings and resets against their bounds
 foreach {launch capture} {sample_clk core_clk hclk core_clk core_clk sample_clk core_clk hclk} {
-  set worst [lindex [paths -path_delay max -group_path_count 1 -from [get_clocks $launch] -to [get_clocks $capture]] 0]
+  set worst [worst_path "$launch to $capture" -path_delay max -from [get_clocks $launch] -to [get_clocks $capture]]
   note "crossing $launch to $capture: [ps [get_property $worst slack]] ps, [get_full_name [get_property $worst endpoint]]"
 }
 foreach reset {core_rst_n sample_rst_n hresetn} {
-  set worst [lindex [paths -path_delay max -group_path_count 1 -from [get_ports $reset] -to [get_clocks core_clk]] 0]
+  set worst [worst_path "$reset to core_clk" -path_delay max -from [get_ports $reset] -to [get_clocks core_clk]]
   note "reset $reset to core_clk: [ps [get_property $worst slack]] ps, [get_full_name [get_property $worst endpoint]]"
 }
 
@@ -304,7 +304,7 @@ note "cells on failing paths: [dict size $cone], $cone_slvt of them SLVT; all in
 foreach label {"lane multiplier" "peak detection"} {
   lassign [dict get $worst_paths $label] through names arrival slack
   set count [slvt_swap $names]
-  set again [lindex [paths -path_delay max -group_path_count 1 {*}$through] 0]
+  set again [worst_path "$label in SLVT" -path_delay max {*}$through]
   set arrival_again [get_property [lindex [get_property $again points] end] arrival]
   note "$label in SLVT: $count of [llength $names] cells swapped, arrival [ps $arrival] to [ps $arrival_again] ps,\
     slack [ps $slack] to [ps [get_property $again slack]] ps"
@@ -314,7 +314,7 @@ foreach label {"lane multiplier" "peak detection"} {
 # slvt on every failing cone
 slvt_swap [dict keys $cone]
 set failing [failing_endpoints]
-set worst [lindex [paths -path_delay max -path_group core_clk -group_path_count 1] 0]
+set worst [worst_path "setup of core_clk in SLVT" -path_delay max -path_group core_clk]
 note "every failing cone and both paths in SLVT, $swapped cells swapped: core_clk worst [ps [get_property $worst slack]] ps,\
   [llength $failing] failing endpoints, TNS [ps [total_slack $failing]] ps"
 report_path $report "worst core_clk path with every failing cone in SLVT" -path_delay max -path_group core_clk
