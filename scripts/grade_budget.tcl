@@ -176,8 +176,10 @@ set units {
 set failing [failing_endpoints]
 set counts [dict create]
 set worst_ends [dict create]
+set channel [open $out/failing_endpoints.txt w]
 foreach end $failing {
   set name [get_full_name [get_property $end endpoint]]
+  puts $channel "$name [ps [get_property $end slack]]"
   foreach {pattern unit} $units {
     if {[string match $pattern $name]} {
       dict incr counts $unit
@@ -188,6 +190,7 @@ foreach end $failing {
     }
   }
 }
+close $channel
 note "core_clk: [llength $failing] failing endpoints, TNS [ps [total_slack $failing]] ps"
 dict for {unit count} $counts {
   note "  $unit: $count, worst [dict get $worst_ends $unit]"
