@@ -840,6 +840,217 @@ M9          1.6 um    21.6 um   supply pins, M8 spans of 21.6 um
 The terms add to an estimate of about 11 mV (1.6%) at the worst bank. Vias
 above M6 keep the cut pitches that the rule deck needs.
 
+Speed grade 1.1 GHz
+-------------------
+
+The speed grade ``prach_1g1`` is release 1.1, the 1.0 RTL with the
+ROOT_MASK patch of ``eco/``, implemented afresh with core_clk at 0.909 ns
+(1.1 GHz at SS). At 1.0 GHz a group of four streams against eight roots
+takes 195,479 core cycles (``bench_group_cycles``, F19), which is 195.5 us
+of the 200 us that six repetitions last, a margin of 2.3%. The count stays
+the same at the grade, apart from the front end's 20 sample cycles, which
+last 163 ns at either clock. The group then takes about 177.7 us and
+leaves 11% of the six repetitions. The admission rule keeps the 33,333
+cycles per repetition that the RTL holds, so the grade admits exactly the
+configurations of 1.0, with more margin.
+
+Fixed items
+~~~~~~~~~~~
+
+The grade keeps the RTL, model and testbench of release 1.1, the die of
+235.44 x 158.49 um, every pin in its place and the same 22 macros, so that
+the accelerator can take either grade into one slot. Only core_clk
+changes:
+
+===========  ==========  ==================  ==================
+clock        func        setup uncertainty   hold uncertainty
+===========  ==========  ==================  ==================
+core_clk     0.909 ns    27.3 ps             8 ps
+sample_clk   8.138 ns    244 ps              8 ps
+hclk         2.500 ns    75 ps               8 ps
+===========  ==========  ==================  ==================
+
+The port budgets and the shift mode are those of 1.0. The memory power
+that the IR drop adds is scaled to the grade's clock, 3.3 mW per 256x64 and
+2.2 mW per 256x34. The limits are in ``signoff/prach_1g1.limits.toml``.
+The grade's constraints must give core_clk's setup uncertainty as 27.3 ps,
+because 3% of 909 ps is 27.27 ps and falls below the limit. The crossing
+and reset bounds of the common constraints are computed from the periods,
+so they follow the grade without a change.
+
+Releases 1.0 and 1.1 must still rebuild byte for byte. Every flow change
+for the grade is therefore a setting of the grade's own level, and no
+default of the 1.0 flow changes. The grade is closed by implementation
+alone: synthesis at the grade's clock, SLVT where the failing cones are (at
+most 28% of cells), sizing, macro and region placement inside the fixed
+outline, and the clock tree.
+
+Budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~
+
+The budgets are measured on the routed 1.0 and 1.1 netlists of the release
+run F19 (run B1, ``runs/grade_budget.rst``). B1 times them at SS with the
+SS parasitics that the sign-off of F19 extracted, the func constraints and
+propagated clocks, once as they are and once with core_clk at 0.909 ns and
+27.3 ps of setup uncertainty. At 1.0 ns it gives F19's worst paths exactly
+(+36.1 ps at level ``prach`` and +31.5 ps at ``prach_eco``) and the energy
+paths of F17.
+
+On a fixed netlist and clock tree every core_clk path loses the 91 ps of
+period and gets back the 2.7 ps of uncertainty, so each setup slack at
+0.909 ns is the one at 1.0 ns less 88.3 ps. The crossing and reset bounds
+have no uncertainty and lose the whole 91 ps. What B1 adds to that shift
+is the set of failing paths, the cells on them and what SLVT gains there.
+The grade's own synthesis and layout will move every figure. Figures that
+include a memory rest on its typical view and are estimates.
+
+The table gives setup slack at SS on the 1.1 layout, unless a row names
+1.0. The lane multiplier path is the same on both layouts.
+
+=============================================  ========  ========
+path, setup slack at SS (ps, B1)               1.0 ns    0.909 ns
+=============================================  ========  ========
+lane multiplier, an input register with        +36.1     -52.2
+fanout 20 and 14 full-adder levels
+peak detection with the ROOT_MASK gate         +31.5     -56.8
+peak detection, 1.0                            +67.8     -20.5
+energy bank read after 218 ps of access,       +395.5    +307.2
+buffer A (estimate)
+energy bank read, buffer B (estimate)          +312.7    +224.4
+read-add-write loop on one word, buffer A      +148.3    +60.0
+(estimate)
+read-add-write loop, buffer B (estimate)       +132.5    +44.2
+sample_clk to core_clk, against its bound      +439.6    +348.6
+hclk to core_clk, into a replica store         +518.5    +427.5
+(estimate)
+core_clk to sample_clk                         +804.6    +713.6
+core_clk to hclk                               +716.4    +625.4
+reset pins into core_clk, against the bound    +893.9    +802.9
+=============================================  ========  ========
+
+Every max-delay bound into or out of core_clk is the faster of the two
+periods, and every reset bound into core_clk is one period of core_clk, so
+each is 909 ps at the grade. The crossings keep at least 348.6 ps and the
+resets 802.9 ps. The energy paths keep at least 44.2 ps, with the memory
+views' 10% derate inside them.
+
+Hold does not depend on the period. Hold at FF with 8 ps of uncertainty
+stays +9.3 ps on both layouts (B1), at the same scan input between two
+lanes as in F19.
+
+At 0.909 ns B1 finds 161 failing core_clk endpoints on each layout, with a
+TNS of -3,190.9 ps on the 1.1 layout and -3,128.6 ps on the 1.0 one. No
+other clock and no max-delay path fails. On the 1.1 layout:
+
+===============================  ==========  ==========
+endpoints                        failing     worst (ps)
+===============================  ==========  ==========
+lane products                    86          -52.2
+``detect`` and ``above_floor``   2           -56.8
+peak thresholds                  29          -38.4
+lane accumulators                21          -34.8
+peak products                    13          -22.6
+energy unit squares              10          -19.9
+===============================  ==========  ==========
+
+The cells on these paths, with those that drive a clock left out, are the
+cones that take SLVT. On the 1.1 layout (B1):
+
+===========================  ==============  ==========  ==========
+unit                         cells on        SLVT now    to SLVT
+                             failing paths
+===========================  ==============  ==========  ==========
+correlator lanes             3,331           649         2,682
+peak unit                    802             151         651
+energy unit                  195             39          156
+core control, correlator     3               0           3
+total                        4,331           839         3,492
+===========================  ==============  ==========  ==========
+
+490 of the 4,331 cells are registers. With the other 3,492 in SLVT the
+block has 5,430 SLVT cells, 9.1% of its 59,819, against 16,749 at the 28%
+limit. The 1.0 layout gives 4,310 cells and 3,472 to swap (B1).
+
+What SLVT alone gains was measured by swapping cells in the timer, with
+the SS Liberty of each Vt and the routed parasitics, and no resizing or
+legalization (estimates, B1):
+
+* The worst lane multiplier path, with 14 of its 19 cells swapped, arrives
+  163.8 ps earlier, and the product register's setup time falls by 15.7 ps.
+  Its slack at 0.909 ns goes from -52.2 to +127.2 ps.
+* The peak detection path of 1.1, with 26 of its 27 cells swapped, arrives
+  207.5 ps earlier, and its slack goes from -56.8 to +164.0 ps.
+* With every failing cone in SLVT, the worst core_clk slack at 0.909 ns is
+  +0.4 ps and no endpoint fails, on either layout.
+* The swap costs hold. The SLVT registers launch sooner at FF, and the
+  worst hold slack falls from +9.3 to +1.5 ps, at a lane product register's
+  scan input.
+
+The static IR drop of F19 is 1.40% on VDD (9.78 mV) and 1.31% on VSS
+(9.14 mV), at bank B2, with 122.8 mW. Of that power, 69.9 mW are the
+dynamic power of the cells and the macros by their views, 2.9 mW leakage
+(2.8 mW of it in the macros) and 50.0 mW the memory power that the limits
+add. At the grade the dynamic power of the core domain grows with its
+clock, and the limits add 55.0 mW. Leakage does not scale, and neither does
+the dynamic power of the sample and fabric domains. Counting all the
+dynamic power as the core's gives at most 1.1 x 69.9 + 2.9 + 55.0 =
+134.8 mW (estimate). The static drop is linear in the currents, and no
+current grows by more than 10%, so the drop at every point grows by at most
+10%, to 1.54% (10.75 mV) on VDD and 1.44% (10.05 mV) on VSS (estimate, on
+typical macro views and scaled power), within the 3% per rail. The scaling
+takes the core as busy at the grade as at 1.0 GHz, as with occasions back
+to back. With the same sample streams the core idles longer at the grade,
+and its mean power grows less.
+
+Closure plan
+~~~~~~~~~~~~
+
+Each deficit is to be closed by implementation. The figures are those of
+B1 on the 1.1 layout.
+
+* Lane multipliers, 86 product endpoints down to -52.2 ps and 21
+  accumulator endpoints down to -34.8 ps. Synthesis at 0.909 ns maps the
+  lanes for the grade's clock. The input register that drives 20 loads
+  (108 ps from clock to output in F19) is duplicated by synthesis or by
+  placement, so that none drives more than a few partial-product gates.
+  The lanes' 2,682 cells on failing paths take SLVT, and sizing follows.
+  The product registers can be clocked later where the paths out of them
+  have room (339.0 ps out of the worst one).
+* Peak unit, ``detect`` at -56.8 ps, 29 threshold endpoints down to
+  -38.4 ps and 13 product endpoints down to -22.6 ps. Its 651 cells on
+  failing paths take SLVT. The threshold, product and detection registers
+  and the comparison between them are placed as one region in the band
+  between the energy rows, and sized. ``detect`` and ``above_floor`` can be
+  clocked later (279.6 ps out of ``detect``). The threshold's digit loop
+  closes on itself, so skew cannot help it.
+* Energy unit, 10 square endpoints down to -19.9 ps. Its 156 cells take
+  SLVT.
+* Hold after the swap, +1.5 ps at FF. Hold buffers go on the scan inputs
+  between lanes, or the chains are ordered so that they do not cross the
+  lanes' clock gates.
+
+Useful skew is added at the tree's leaves behind each lane's clock gate
+and the peak unit's, so that it moves only the registers named above.
+
+A path that implementation cannot close is listed with its figure and the
+RTL change it would need:
+
+* Lane multiplier. A pipeline stage between the partial products and the
+  product register makes every lane's results reach the holding registers
+  one edge later, so ``HR_k``, every drain, ``W``, the peak unit's start
+  and every report move by one core cycle. Duplicating the input register
+  in the RTL keeps the latency and the model.
+* Peak detection. A pipeline stage in the comparison moves every decision
+  edge ``C_v`` and every record by one core cycle. Muting at the retire and
+  push terms, which read ``detect``, instead of at its input gives back
+  the 28 ps of the ECO's gate (F19) and keeps the latency and the model.
+
+A change of latency is a change of the RTL and of the model, whose edge
+equations the testbench compares cycle by cycle at the ports. The grade
+allows neither. It takes the RTL of release 1.1 as it is, so a change that
+keeps the latency is outside the grade too, and belongs to a later release
+of both grades.
+
 Verification
 ------------
 
