@@ -350,6 +350,17 @@ macros over the core.
      - 0
      - 0
      - 59,669 (1.0) and 59,819 (1.1) placed cells, die 37,315 um2
+   * - B1
+     - ``a6dd0f1``
+     - budgets of the 1.1 GHz grade: the routed layouts of F19 timed with
+       core_clk at 0.909 ns and 27.3 ps of setup uncertainty
+     - -52.2 ps (1.0), -56.8 ps (1.1) at 0.909 ns
+     - -3,128.6 ps (1.0), -3,190.9 ps (1.1)
+     - +9.3 ps, +1.5 ps with the failing cones in SLVT
+     - 
+     - 
+     - 161 failing endpoints; 4,310 (1.0) and 4,331 (1.1) cells on
+       failing paths
 
 Records
 -------
@@ -380,3 +391,5 @@ Records
   of release 1.1.
 * ``runs/release_19.rst``: F19, the release run of release 1.1, with the
   worst paths of both levels.
+* ``runs/grade_budget.rst``: B1, the budgets of the 1.1 GHz grade on the
+  layouts of F19.
