@@ -360,6 +360,17 @@ macros over the core.
      - 
      - 
      - 4 of 4 faults caught, 578 s
+   * - B1
+     - ``a6dd0f1``
+     - budgets of the 1.1 GHz grade: the routed layouts of F19 timed with
+       core_clk at 0.909 ns and 27.3 ps of setup uncertainty
+     - -52.2 ps (1.0), -56.8 ps (1.1) at 0.909 ns
+     - -3,128.6 ps (1.0), -3,190.9 ps (1.1)
+     - +9.3 ps, +1.5 ps with the failing cones in SLVT
+     - 
+     - 
+     - 161 failing endpoints; 4,310 (1.0) and 4,331 (1.1) cells on
+       failing paths
 
 Records
 -------
@@ -392,3 +403,5 @@ Records
   worst paths of both levels.
 * ``runs/eco_faults.rst``: N3, the faults planted in the ROOT_MASK logic
   and the bench runs that catch them.
+* ``runs/grade_budget.rst``: B1, the budgets of the 1.1 GHz grade on the
+  layouts of F19.
