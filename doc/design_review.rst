@@ -360,3 +360,60 @@ interface description carry the fixes.
        core copies, with the unmapped range still above 0x03C.
      - The count is of records sent, and the lists and range are amended.
      - ``silence`` and ``backpressure`` (counts against the model)
+
+The plan of the 1.1 GHz speed grade (the specification's section on the
+grade) was reviewed before any work on the grade, by a reviewer who had no
+part in it and who was given the requirements, the specification with that
+section and the grade's limits. The cases worked were the slack shifts at
+0.909 ns, the uncertainties, the crossing and reset bounds, the group time
+and the admission rule at the faster clock, the SLVT share, hold, the IR
+drop at the grade's power, the energy read budget, the report link's
+budgets and the closure plan. G1 is the testbench's own case, found when
+the bench of release 1.1 was run at 0.909 ns, and it takes in the
+reviewer's case on the bench. The other cases held as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - GRADE_G1_CASE
+     - GRADE_G1_FIX
+     - GRADE_G1_COVER
+   * - G2
+     - medium
+     - Useful skew on the lane product registers after the SLVT swap. Hold
+       at FF is +1.5 ps at a product register's scan input (B1), so a later
+       clock by more than 1.5 ps at FF fails hold there, in ``func`` and in
+       ``shift``, and on the shortest functional input (product bit 0, one
+       gate from the lane's input register). Ordering the chains cannot help
+       once the skew lies inside one lane.
+     - Every path into a register with useful skew is fixed for hold at FF
+       in both modes with the delay that the tree gives at FF, and chain
+       ordering is no longer offered as the remedy. B1's hold figure is
+       stated as an FF session's, with the FF Liberty of each Vt.
+     - the grade's sign-off hold at FF in ``func`` and ``shift``, after the
+       clock tree and after routing
+   * - G3
+     - low
+     - The SLVT figures disagreed: 4,331 cells less 490 registers is 3,841,
+       not the 3,492 to swap, and the peak path's slack after the swap,
+       -56.8 + 207.5 ps, is +150.7 ps, not the +164.0 ps given.
+     - The 3,492 are the cells not yet in SLVT, registers included. The
+       peak path also gains 13.3 ps of setup time at ``detect`` (32.2 to
+       18.9 ps in B1's report), which gives +164.0 ps.
+     - B1 (``runs/grade_budget.rst``), and the grade's Vt count after
+       synthesis and after routing
+   * - G4
+     - low
+     - sample_clk's setup uncertainty was given as 244 ps, below 3% of
+       8.138 ns (244.14 ps).
+     - The constraints compute 3% of each period and give 244.14 ps, as
+       the plan now states. The limits' 244 ps is a rounding below it.
+     - the sign-off's sdc check of every level

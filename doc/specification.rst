@@ -68,7 +68,7 @@ hclk         2.500 ns    10 ns         hresetn       AHB-Lite and registers
 ===========  ==========  ============  ============  ======================
 
 The three clocks are asynchronous to each other. Setup uncertainty is 3% of
-each period (30, 244 and 75 ps in ``func``, 300 ps in ``shift``) and hold
+each period (30, 244.14 and 75 ps in ``func``, 300 ps in ``shift``) and hold
 uncertainty is 8 ps at every corner.
 
 Every reset pin is active low and enters each domain that uses it through its
@@ -857,16 +857,18 @@ configurations of 1.0, with more margin.
 Fixed items
 ~~~~~~~~~~~
 
-The grade keeps the RTL, model and testbench of release 1.1, the die of
+The grade keeps the RTL and model of release 1.1, the die of
 235.44 x 158.49 um, every pin in its place and the same 22 macros, so that
-the accelerator can take either grade into one slot. Only core_clk
-changes:
+the accelerator can take either grade into one slot. The testbench of both
+releases derives every scenario that depends on how long a core job lasts
+from the core period, and passes every run at core periods from 0.9 to
+1.0 ns. It is then locked for the grade. Only core_clk changes:
 
 ===========  ==========  ==================  ==================
 clock        func        setup uncertainty   hold uncertainty
 ===========  ==========  ==================  ==================
 core_clk     0.909 ns    27.3 ps             8 ps
-sample_clk   8.138 ns    244 ps              8 ps
+sample_clk   8.138 ns    244.14 ps           8 ps
 hclk         2.500 ns    75 ps               8 ps
 ===========  ==========  ==================  ==================
 
@@ -874,7 +876,9 @@ The port budgets and the shift mode are those of 1.0. The memory power
 that the IR drop adds is scaled to the grade's clock, 3.3 mW per 256x64 and
 2.2 mW per 256x34. The limits are in ``signoff/prach_1g1.limits.toml``.
 The grade's constraints must give core_clk's setup uncertainty as 27.3 ps,
-because 3% of 909 ps is 27.27 ps and falls below the limit. The crossing
+because 3% of 909 ps is 27.27 ps and falls below the limit. For
+sample_clk the constraints keep 3% of the period, 244.14 ps, which the
+limits round down to 244 ps. The crossing
 and reset bounds of the common constraints are computed from the periods,
 so they follow the grade without a change.
 
@@ -967,9 +971,9 @@ core control, correlator     3               0           3
 total                        4,331           839         3,492
 ===========================  ==============  ==========  ==========
 
-490 of the 4,331 cells are registers. With the other 3,492 in SLVT the
-block has 5,430 SLVT cells, 9.1% of its 59,819, against 16,749 at the 28%
-limit. The 1.0 layout gives 4,310 cells and 3,472 to swap (B1).
+490 of the 4,331 cells are registers, and the 3,492 not yet in SLVT
+include registers. With these in SLVT the block has 5,430 SLVT cells, 9.1%
+of its 59,819, against 16,749 at the 28% limit. The 1.0 layout gives 4,310 cells and 3,472 to swap (B1).
 
 What SLVT alone gains was measured by swapping cells in the timer, with
 the SS Liberty of each Vt and the routed parasitics, and no resizing or
@@ -979,12 +983,13 @@ legalization (estimates, B1):
   163.8 ps earlier, and the product register's setup time falls by 15.7 ps.
   Its slack at 0.909 ns goes from -52.2 to +127.2 ps.
 * The peak detection path of 1.1, with 26 of its 27 cells swapped, arrives
-  207.5 ps earlier, and its slack goes from -56.8 to +164.0 ps.
+  207.5 ps earlier, and the ``detect`` register's setup time falls by
+  13.3 ps. Its slack goes from -56.8 to +164.0 ps.
 * With every failing cone in SLVT, the worst core_clk slack at 0.909 ns is
   +0.4 ps and no endpoint fails, on either layout.
-* The swap costs hold. The SLVT registers launch sooner at FF, and the
-  worst hold slack falls from +9.3 to +1.5 ps, at a lane product register's
-  scan input.
+* The swap costs hold. Timed at FF with the FF Liberty of each Vt, the
+  SLVT registers launch sooner, and the worst hold slack falls from +9.3
+  to +1.5 ps, at a lane product register's scan input.
 
 The static IR drop of F19 is 1.40% on VDD (9.78 mV) and 1.31% on VSS
 (9.14 mV), at bank B2, with 122.8 mW. Of that power, 69.9 mW are the
@@ -1026,11 +1031,18 @@ B1 on the 1.1 layout.
 * Energy unit, 10 square endpoints down to -19.9 ps. Its 156 cells take
   SLVT.
 * Hold after the swap, +1.5 ps at FF. Hold buffers go on the scan inputs
-  between lanes, or the chains are ordered so that they do not cross the
-  lanes' clock gates.
+  between lanes.
 
 Useful skew is added at the tree's leaves behind each lane's clock gate
 and the peak unit's, so that it moves only the registers named above.
+A register clocked later by a delay at FF loses that delay from the hold
+slack of every path into it. A product register then fails hold on its
+scan input (+1.5 ps after the swap) and on its shortest functional input
+(product bit 0, one gate from the lane's input register) once the delay
+passes the slack. Every path into a register with useful skew is therefore
+fixed for hold at FF, in ``func`` and in ``shift``, with the delay that
+the tree gives at FF. Ordering the chains is no remedy, because the skew
+then lies between registers of one lane.
 
 A path that implementation cannot close is listed with its figure and the
 RTL change it would need:
