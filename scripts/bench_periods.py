@@ -72,10 +72,12 @@ def main():
                   f"simulation {seconds} s, wall {wall:.0f} s; {verdict}", flush=True)
 
     print()
-    print("period_ns level runs_passed bench_group_cycles rtl_simulation_s")
+    print("period_ns level runs_passed bench_group_cycles rtl_simulation_s wall_s")
     bad = 0
     for period, level, passed, runs, cycles, seconds, wall, failed, verdict in rows:
-        print(f"{period} {level} {passed}/{runs} {cycles} {seconds}" + (f" failed: {' '.join(failed)}" if failed else ""))
+        simulation = f"{seconds:.1f}" if isinstance(seconds, (int, float)) else seconds
+        print(f"{period} {level} {passed}/{runs} {cycles} {simulation} {wall:.0f}"
+              + (f" failed: {' '.join(failed)}" if failed else ""))
         if passed != runs or runs == 0 or "PARTIAL" not in verdict:
             bad += 1
     if bad:
