@@ -383,9 +383,23 @@ reviewer's case on the bench. The other cases held as planned.
      - covered by
    * - G1
      - high
-     - GRADE_G1_CASE
-     - GRADE_G1_FIX
-     - GRADE_G1_COVER
+     - The testbench of release 1.1 with core_clk at 0.909 ns in the design
+       description and nothing else changed: ``overrun`` fails its own
+       precondition (two-group occasions not predicted to drop, abort and
+       drop) and then its comparisons, on both levels (Q0). Jobs last a
+       fixed number of core cycles and groups a fixed number of sample
+       cycles, so flags spaced for 1.0 ns jobs no longer overrun. The
+       reviewer's case is of the same kind: one-group occasions of one
+       repetition every 36 us, where a flag 185 us after the first
+       hand-over is dropped at 1.0 ns and started at 0.909 ns, because the
+       first occasion's buffer frees at 195.3 us and 177.5 us.
+     - The testbench derives every scenario that depends on a job's length
+       from the core period, keeps its preconditions, and fails with the
+       reason where a run cannot reach its situation. The plan's fixed
+       items now say that the testbench passes at any core period from 0.9
+       to 1.0 ns before it is locked.
+     - Q1 (``runs/bench_periods.rst``): both levels' benches at 0.9, 0.909,
+       0.95 and 1.0 ns, every run with its precondition checked
    * - G2
      - medium
      - Useful skew on the lane product registers after the SLVT swap. Hold

@@ -849,8 +849,9 @@ ROOT_MASK patch of ``eco/``, implemented afresh with core_clk at 0.909 ns
 takes 195,479 core cycles (``bench_group_cycles``, F19), which is 195.5 us
 of the 200 us that six repetitions last, a margin of 2.3%. The count stays
 the same at the grade, apart from the front end's 20 sample cycles, which
-last 163 ns at either clock. The group then takes about 177.7 us and
-leaves 11% of the six repetitions. The admission rule keeps the 33,333
+last 163 ns at either clock. The testbench's workload gives 195,496 core
+cycles at 0.910 ns (Q1). The group then takes about 177.7 us and leaves 11%
+of the six repetitions. The admission rule keeps the 33,333
 cycles per repetition that the RTL holds, so the grade admits exactly the
 configurations of 1.0, with more margin.
 

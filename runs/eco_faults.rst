@@ -1,5 +1,5 @@
-Faults in the ROOT_MASK logic (N3)
-==================================
+Faults in the ROOT_MASK logic (N3, N4)
+======================================
 
 The mutants of N2 and F19 drew none of the logic that the ROOT_MASK change
 adds. Four faults in that logic are now part of the sign-off of level
@@ -95,12 +95,30 @@ The faulty copies failed the same runs as on the clones. The bench's runs
 took 50 s together on the clean copy, against the 40 s that the sign-off
 asks (43 s in a plain bench run of the same sources on ``cfcaaf3``).
 
+Sign-off run N4
+---------------
+
+N4 repeats N3 on ``438e623``, whose testbench derives its timing-dependent
+scenarios from the core period (``runs/bench_periods.rst``), with ``-j 4``
+in ``build/signoff/eco-faults`` and other work on the machine. Every fault
+was caught by its named run again. The failing cycles moved, because the
+bench's clocks now start at other picoseconds.
+
+::
+
+   PASS  faults       4 of 4 items passed, 526 s
+           pass mask_address_alias: caught by bench:run/test=refused_config: BENCH FAIL 395000 ns core cycle 394: dut and model differ on hresp in its clock's cycle 158: dut 0000000000000000 model 0000000000000001
+           pass mask_write_unguarded: caught by bench:run/test=refused_config: BENCH FAIL 30023000 ns core cycle 30021: dut and model differ on hrdata of 0x040 in its clock's cycle 12009: dut 0000000000000021 model 0000000000000000
+           pass mute_tied_off: caught by bench:run/test=silence: BENCH FAIL 452922000 ns core cycle 452920: dut and model differ on rpt_valid in its clock's cycle 452920: dut 0000000000000001 model 0000000000000000
+           pass mask_not_copied: caught by bench:run/test=reset_fabric: BENCH FAIL 238734000 ns core cycle 238732: dut and model differ on rpt_valid in its clock's cycle 238732: dut 0000000000000001 model 0000000000000000
+   SIGNOFF PARTIAL prach_eco (not signed off): 1 passed; not run: lock, design, bench, ...
+
 Unchecked
 ---------
 
 The faults are judged by the RTL testbench alone. They were not run in the
 netlist simulation, and no other check (crossings among them) was run on the
 faulty copies. Each entry names a testbench run, so a change of the
-testbench that renames or moves those checks must update the entries. N3 is
-not a whole run, and the next whole run of the level will be the first to
-include the faults.
+testbench that renames or moves those checks must update the entries. N3
+and N4 are not whole runs, and the next whole run of the level will be the
+first to include the faults.

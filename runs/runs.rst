@@ -360,6 +360,34 @@ macros over the core.
      - 
      - 
      - 4 of 4 faults caught, 578 s
+   * - N4
+     - ``438e623``
+     - faults of ``prach_eco`` again, on the period-independent testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 faults caught, 526 s
+   * - Q0
+     - ``02d6492``
+     - testbench of both levels at core periods of 0.9, 0.909, 0.95 and
+       1.0 ns: ``overrun`` fails below 1.0 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 12 runs below 1.0 ns, 12 of 12 at 1.0 ns
+   * - Q1
+     - ``438e623``
+     - the same with the testbench derived from the core period
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs at every period; 21.7 to 44.2 s
    * - B1
      - ``a6dd0f1``
      - budgets of the 1.1 GHz grade: the routed layouts of F19 timed with
@@ -401,7 +429,9 @@ Records
   of release 1.1.
 * ``runs/release_19.rst``: F19, the release run of release 1.1, with the
   worst paths of both levels.
-* ``runs/eco_faults.rst``: N3, the faults planted in the ROOT_MASK logic
+* ``runs/eco_faults.rst``: N3 and N4, the faults planted in the ROOT_MASK logic
   and the bench runs that catch them.
+* ``runs/bench_periods.rst``: Q0 and Q1, the testbench at core periods
+  from 0.9 to 1.0 ns.
 * ``runs/grade_budget.rst``: B1, the budgets of the 1.1 GHz grade on the
   layouts of F19.
