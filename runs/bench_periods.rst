@@ -101,8 +101,27 @@ The time moves with the load by a third or more. The same bench at the same
 period took 24.0 and 33.7 s in two runs at 0.909 ns, so the times are
 comparable only within a run.
 
+Processor time varies with load, so the simulator's instructions were also
+counted with callgrind over all 12 runs, which load does not move:
+
+==========================  ==========  ==========  ========
+level, period               before      after       change
+==========================  ==========  ==========  ========
+``prach``, 0.909 ns         154.5 G     101.3 G     -34.4%
+``prach``, 1.0 ns           135.4 G     96.7 G      -28.6%
+``prach_eco``, 0.909 ns     215.2 G     138.6 G     -35.6%
+``prach_eco``, 1.0 ns       190.2 G     132.9 G     -30.1%
+==========================  ==========  ==========  ========
+
+What remains is mostly the design and the model, which are evaluated at
+every edge whether busy or idle. The bench's own processes, clocks and
+scheduling take about 11% of the instructions left.
+
 Other checks on the new bench
 -----------------------------
+
+* The 1.0 bench also passed every run at 0.915, 0.93, 0.97 and 0.99 ns,
+  and the 1.1 bench at 0.93 and 0.97 ns, on the RTL.
 
 * Coverage and mutants at 1.0 ns. Level ``prach``, in the CI run on
   ``438e623``: 99.63% of lines, 99.35% of branches, 27 of 30 mutants and 20
