@@ -9,7 +9,7 @@ LIBS_SS = $(CELL_LIBS_SS) $$(sed -n 's/^MEMORY_LIBS_SS = //p' $(MEMORIES:.tcl=.m
 # that holds the withdrawn memory, or more SLVT cells than the limit, fails
 # the step. The cell counts by unit go to units.txt.
 SYNTH_THREADS = $(THREADS)
-SYNTH_SDC = constraints/prach_func.sdc
+SYNTH_SDC = $(FUNC_SDC)
 SYNTH_SLVT_LIMIT = 28
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/prach_common.sdc \
   scripts/check_withdrawn.sh scripts/cell_counts.py
@@ -38,7 +38,7 @@ SIM_CHECKS = $(SIM) --threads 4
 # exit 0 passes.
 EQCHECK_THREADS = $(THREADS)
 EQCHECK_BUDGET_S = 3600
-EQCHECK_NETLIST = build/layout/global_place.v
+EQCHECK_NETLIST = $(LAYOUT)/global_place.v
 EQCHECK_DIR = build/eqcheck
 
 EQCHECK_RTL = $(RTL_FILES)
