@@ -14,6 +14,13 @@ DESIGN_MEMORIES := fakeram_256x64 fakeram7_256x34
 
 export PLATFORM_DIR THREADS
 export MEMORIES := $(KIT)/memories.tcl
+
+# settings that a speed grade gives: its constraints, the layout whose pins
+# it keeps and its threshold voltage plan
+export FUNC_SDC ?= constraints/prach_func.sdc
+export SHIFT_SDC ?= constraints/prach_shift.sdc
+export PIN_DEF ?=
+export VT_PLAN ?=
 export NETLIST := $(SYNTH)/prach.v
 export LAYOUT_DIR := $(LAYOUT)
 
@@ -50,7 +57,8 @@ setup:
 synth: setup
 	$(call stage,synth,$(NETLIST),$(SYNTH_INPUTS) $(MEMORIES),$(SYNTH_COMMAND))
 
-FLOORPLAN_INPUTS = $(NETLIST) $(MEMORIES) flow/floorplan.tcl flow/libraries.tcl $(wildcard flow/scan_replace.tcl)
+FLOORPLAN_INPUTS = $(NETLIST) $(MEMORIES) flow/floorplan.tcl flow/libraries.tcl $(wildcard flow/scan_replace.tcl) \
+  $(if $(PIN_DEF),$(PIN_DEF) flow/pins_from_def.tcl)
 floorplan: synth
 	$(call stage,floorplan,$(LAYOUT)/floorplan.odb,$(FLOORPLAN_INPUTS),$(PNR) flow/floorplan.tcl)
 
@@ -62,7 +70,7 @@ GLOBAL_PLACE_INPUTS = $(LAYOUT)/pdn.odb flow/global_place.tcl $(TIMING_INPUTS) $
 global_place: pdn
 	$(call stage,global_place,$(LAYOUT)/global_place.odb,$(GLOBAL_PLACE_INPUTS),$(PNR) flow/global_place.tcl)
 
-DETAIL_PLACE_INPUTS = $(LAYOUT)/global_place.odb flow/detail_place.tcl $(TIMING_INPUTS)
+DETAIL_PLACE_INPUTS = $(LAYOUT)/global_place.odb flow/detail_place.tcl $(TIMING_INPUTS) $(VT_PLAN)
 detail_place: global_place
 	$(call stage,detail_place,$(LAYOUT)/placed.odb,$(DETAIL_PLACE_INPUTS),$(PNR) flow/detail_place.tcl)
 
@@ -111,6 +119,7 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/eco.mk
 include flow/eco_picture.mk
+include flow/grade.mk
 
 ci-flow: global_place check-floorplan
 
@@ -118,16 +127,18 @@ ci-flow: global_place check-floorplan
 # The function checks need only the sources, so they run beside the flow
 # branch: the flow through global placement with the floorplan check, the
 # reset fan-out check, the equivalence of the stitched netlist to the RTL and
-# the early sign-off on the placed DEF. The cores are split between the two
-# branches, at most 8 in all unless CI_CORES is given.
+# the early sign-off on the placed DEF. The speed grade's steps form a third
+# branch once the 1.0 floorplan, whose pins it takes, stands. The cores are
+# split between the branches, at most 8 in all unless CI_CORES is given.
 SIGNOFF ?= signoff
 CI_CORES ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
-CI_FUNCTION_JOBS ?= $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) * 3 / 4 : 1 )))
-CI_FLOW_CORES ?= $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) - $(CI_FUNCTION_JOBS) : 1 )))
+CI_FUNCTION_JOBS ?= $(shell echo $$(( $(CI_CORES) > 3 ? $(CI_CORES) / 2 : 1 )))
+CI_FLOW_CORES ?= $(shell echo $$(( $(CI_CORES) > 3 ? ($(CI_CORES) - $(CI_FUNCTION_JOBS)) / 2 : 1 )))
+CI_GRADE_CORES ?= $(shell echo $$(( $(CI_CORES) > 3 ? $(CI_CORES) - $(CI_FUNCTION_JOBS) - $(CI_FLOW_CORES) : 1 )))
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_LOGS = build/ci
 
-.PHONY: ci-function ci-early ci-eco-function ci-eco-early
+.PHONY: ci-function ci-early ci-eco-function ci-eco-early ci-grade-function ci-grade-early
 
 ci-function:
 	$(SIGNOFF) run signoff/prach.toml --only $(CI_FUNCTION) -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
@@ -144,10 +155,20 @@ ci-eco-function: eco-sources
 ci-eco-early: eco-synth
 	$(SIGNOFF) run signoff/prach_eco.toml --early $(ECO_NETLIST) -j $(THREADS) --out build/signoff/ci-eco-early
 
+# The grade's function checks run at its own core clock, and its early
+# sign-off on its placed DEF.
+ci-grade-function: eco-sources
+	$(SIGNOFF) run signoff/prach_1g1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-grade-function
+
+ci-grade-early: grade-global_place
+	$(SIGNOFF) run signoff/prach_1g1.toml --early $(GRADE)/layout/global_place.def -j $(THREADS) --out build/signoff/ci-grade-early
+
 ci:
-	@echo "ci: $(CI_CORES) cores of $$(nproc), $(CI_FUNCTION_JOBS) for the function checks, $(CI_FLOW_CORES) for the flow branch"
+	@echo "ci: $(CI_CORES) cores of $$(nproc), $(CI_FUNCTION_JOBS) for the function checks," \
+	  "$(CI_FLOW_CORES) for the flow branch, $(CI_GRADE_CORES) for the grade's"
 	@CI_MAKE="$(MAKE) --no-print-directory THREADS=$(CI_FLOW_CORES)" \
-	  CI_FUNCTION_MAKE="$(MAKE) --no-print-directory THREADS=$(CI_FUNCTION_JOBS)" scripts/ci.sh $(CI_LOGS)
+	  CI_FUNCTION_MAKE="$(MAKE) --no-print-directory THREADS=$(CI_FUNCTION_JOBS)" \
+	  CI_GRADE_MAKE="$(MAKE) --no-print-directory THREADS=$(CI_GRADE_CORES)" scripts/ci.sh $(CI_LOGS)
 
 # sign-off
 # The whole sign-off command runs on the final layout, and the project's own
@@ -179,15 +200,17 @@ check-withdrawn:
 	scripts/check_withdrawn.sh $(SYNTH)/prach.v $(FINAL_NETLIST)
 
 # SIGNOFF_FLAGS takes --record or --release for a closure or release run.
-# Both levels are built first, and then signed off one after the other, each
-# followed by the project's own checks on its layout.
+# The three levels are built first, and then signed off one after the other,
+# each followed by the project's own checks on its layout.
 SIGNOFF_FLAGS ?=
-signoff: backend eco-backend
+signoff: backend eco-backend grade-backend
 	@failed=""; \
 	$(SIGNOFF) run signoff/prach.toml -D synth=$(SYNTH) -D layout=$(LAYOUT) -j 8 $(SIGNOFF_FLAGS) \
 	  --out build/signoff/prach || failed="$$failed prach"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(SIGNOFF) run signoff/prach_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/prach_eco || failed="$$failed prach_eco"; \
 	$(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
+	$(SIGNOFF) run signoff/prach_1g1.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/prach_1g1 || failed="$$failed prach_1g1"; \
+	$(MAKE) grade-own-checks || failed="$$failed grade-own-checks"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]

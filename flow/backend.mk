@@ -59,7 +59,10 @@ views_abstract: $(VIEW_PREREQUISITES)
 views_gds: $(VIEW_PREREQUISITES)
 	$(call stage,views_gds,$(VIEWS)/prach.gds,$(LAYOUT)/final.gds,cp $(LAYOUT)/final.gds $(VIEWS)/prach.gds)
 
-views: views_ss views_tt views_ff views_shift_ss views_shift_tt views_shift_ff views_abstract views_gds
+# The views of the other levels are built with those of 1.0. Their own
+# calls of this target give VIEW_LEVELS empty.
+VIEW_LEVELS ?= eco-views grade-views
+views: views_ss views_tt views_ff views_shift_ss views_shift_tt views_shift_ff views_abstract views_gds $(VIEW_LEVELS)
 
 # layout picture
 PICTURE_ROUTED_COMMAND = PICTURE_DEF=$(LAYOUT)/final.def PICTURE=$(LAYOUT)/final.png \

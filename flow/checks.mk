@@ -47,7 +47,8 @@ CHECK_MODEL_PIN = hready
 CHECK_SHIFT_PIN = scan_in[0]
 CHECK_MACROS = $(PYTHON) scripts/check_macros.py --def $(LAYOUT)/final.def --lef $(CELL_LEFS)
 CHECK_MACROS_MOVED = um, layout at (
-CHECK_GDS = $(PYTHON) scripts/check_gds.py --signoff signoff/prach.toml --layout $(LAYOUT)
+CHECK_GDS_SIGNOFF ?= signoff/prach.toml
+CHECK_GDS = $(PYTHON) scripts/check_gds.py --signoff $(CHECK_GDS_SIGNOFF) --layout $(LAYOUT)
 
 # name, command on the damaged copy, line that the refusal must hold
 define refused

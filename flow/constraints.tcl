@@ -27,7 +27,7 @@ proc unconstrained_endpoints {} {
 proc check_constrained {} {
   set func_open [unconstrained_endpoints]
   set_mode shift
-  read_constraints constraints/prach_shift.sdc
+  read_constraints $::env(SHIFT_SDC)
   set shift_open [unconstrained_endpoints]
   set faults {}
   foreach endpoint $func_open {
@@ -44,5 +44,5 @@ proc check_constrained {} {
 }
 
 # functional constraints
-read_constraints constraints/prach_func.sdc
+read_constraints $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

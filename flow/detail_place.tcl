@@ -13,6 +13,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 repair_design
 
+# threshold voltage plan of a speed grade
+if {$::env(VT_PLAN) ne ""} {
+  source $::env(VT_PLAN)
+}
+
 # legal placement
 detailed_placement
 improve_placement

@@ -15,8 +15,8 @@ ECO_SOURCE_FILES = design.json $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv
 .PHONY: eco-sources eco-synth eco-layout eco-gds eco-views eco-backend eco-signoff eco-own-checks eco-rerouted
 
 eco-sources:
-	$(call stage,eco_sources,$(ECO_SOURCES)/design.json,$(ECO_PATCHES) $(ECO_SOURCE_FILES) scripts/eco_sources.py,\
-	  $(PYTHON) scripts/eco_sources.py --output $(ECO_SOURCES) $(ECO_PATCHES))
+	$(call stage,eco_sources,$(ECO_SOURCES)/design.json,$(ECO_PATCHES) $(ECO_SOURCE_FILES) scripts/eco_sources.py $(GRADE_SDC),\
+	  $(PYTHON) scripts/eco_sources.py --output $(ECO_SOURCES) --grade design_1g1.json $(GRADE_PERIOD_NS) $(GRADE_SDC) $(ECO_PATCHES))
 
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
 eco-synth: setup eco-sources
@@ -33,7 +33,8 @@ eco-gds: eco-layout
 	$(call stage,eco_gds,$(ECO_LAYOUT)/final.gds,$(ECO_LAYOUT)/final.def flow/merge_gds.py,$(ECO_GDS_COMMAND))
 
 # views of the ECO's layout, by the 1.0 targets on its folders
-ECO_VIEW_MAKE = $(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) STAMPS=$(ECO)/stamps VIEW_PREREQUISITES=
+ECO_VIEW_MAKE = $(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) VIEWS=$(ECO_VIEWS) STAMPS=$(ECO)/stamps VIEW_PREREQUISITES= \
+  VIEW_LEVELS=
 eco-views: eco-gds
 	$(ECO_VIEW_MAKE) views
 

@@ -224,13 +224,19 @@ if {$placed_count != $signal_count} {
 }
 set band_bottom [expr {$buffer_b_y + $macro_height + $halo}]
 set band_top [expr {$buffer_a_y - $halo}]
-set_io_pin_constraint -pin_names $sample_ports -region left:*
-set_io_pin_constraint -pin_names $ahb_ports -region top:*
-set_io_pin_constraint -pin_names $report_ports -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.16 \
-  -exclude top:$keepout_left-$die_width \
-  -exclude right:$keepout_bottom-$die_height
+# A speed grade names the floorplan of release 1.0 as PIN_DEF and keeps
+# every pin where that one has it.
+if {$::env(PIN_DEF) ne ""} {
+  source flow/pins_from_def.tcl
+} else {
+  set_io_pin_constraint -pin_names $sample_ports -region left:*
+  set_io_pin_constraint -pin_names $ahb_ports -region top:*
+  set_io_pin_constraint -pin_names $report_ports -region right:$band_bottom-$band_top
+  set_io_pin_constraint -pin_names $south_ports -region bottom:*
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.16 \
+    -exclude top:$keepout_left-$die_width \
+    -exclude right:$keepout_bottom-$die_height
+}
 
 # checkpoint
 write_db $layout/floorplan.odb

@@ -25,7 +25,7 @@ foreach corner {ss ff} {
 set_mode func
 source flow/constraints.tcl
 set_mode shift
-read_constraints constraints/prach_shift.sdc
+read_constraints $::env(SHIFT_SDC)
 foreach corner {ss ff} {
   define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner]
 }
@@ -36,9 +36,9 @@ set_mode func
 # registers.
 proc read_modes {} {
   set_mode func
-  read_constraints constraints/prach_func.sdc
+  read_constraints $::env(FUNC_SDC)
   set_mode shift
-  read_constraints constraints/prach_shift.sdc
+  read_constraints $::env(SHIFT_SDC)
   set_mode func
 }
 

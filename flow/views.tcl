@@ -16,10 +16,10 @@ write_abstract_lef -bloat_occupied_layers $views/prach.lef
 # tree.
 set ::clock_tree_built 1
 set_mode func
-read_sdc constraints/prach_func.sdc
+read_sdc $::env(FUNC_SDC)
 write_sdc $views/prach_func.sdc
 set_mode shift
-read_sdc constraints/prach_shift.sdc
+read_sdc $::env(SHIFT_SDC)
 write_sdc $views/prach_shift.sdc
 
 # netlist

@@ -61,12 +61,14 @@ read_spef $views/prach_$corner.spef
 # The model would count the input ports' driving cell into each of its
 # arcs, and the level above adds its own driver, so a copy of the mode's
 # constraints without that line times the model. Each session writes its
-# own copies, since the mode's file sources the common one from its folder.
+# own copies of every file in the folder, since the mode's file sources the
+# others from its folder.
 set model_sdc $views/model_sdc/${mode}_$corner
 file mkdir $model_sdc
+set mode_sdc $::env([string toupper $mode]_SDC)
 set removed 0
-foreach name [list prach_$mode.sdc prach_common.sdc] {
-  set source [open constraints/$name]
+foreach name [lmap file [glob [file dirname $mode_sdc]/*.sdc] {file tail $file}] {
+  set source [open [file dirname $mode_sdc]/$name]
   set lines [split [read $source] \n]
   close $source
   set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
@@ -79,7 +81,7 @@ if {$removed == 0} {
   error "the $mode constraints have no set_driving_cell line to leave out"
 }
 set ::clock_tree_built 1
-read_sdc $model_sdc/prach_$mode.sdc
+read_sdc $model_sdc/[file tail $mode_sdc]
 
 # timing model
 source tools/timing_model.tcl

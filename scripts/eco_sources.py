@@ -18,6 +18,9 @@ def prefixed(value, prefix):
 def main():
     parser = argparse.ArgumentParser(description="copy the sources and apply the ECO's patches to the copy")
     parser.add_argument("--output", required=True, help="folder of the patched copy; its copied folders are replaced")
+    parser.add_argument("--grade", nargs=3, action="append", default=[], metavar=("FILE", "PERIOD_NS", "SDC"),
+                        help="also write the design description FILE of a speed grade, with core_clk at PERIOD_NS "
+                             "and SDC as its flow's constraints")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -48,6 +51,17 @@ def main():
     design["model"] = prefixed(design["model"], prefix)
     (output / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_sources: {len(args.patches)} patches applied in {output}")
+
+    # speed grades of the patched design
+    for name, period, sdc in args.grade:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
+        if len(clocks) != 1 or not Path(sdc).is_file():
+            sys.exit(f"eco_sources: FAIL, no single core_clk in design.json or no file {sdc}")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
+        design["flow"]["sdc"] = [sdc]
+        (output / name).write_text(json.dumps(design, indent=2) + "\n")
+        print(f"eco_sources: {output / name} with core_clk at {period} ns")
 
 
 if __name__ == "__main__":
