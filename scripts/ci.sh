@@ -4,7 +4,9 @@ set -u
 logs=$1
 make_command=${CI_MAKE:-make}
 function_make_command=${CI_FUNCTION_MAKE:-$make_command}
-steps="function eco-early flow reset-fanout equivalence early eco-function"
+grade_make_command=${CI_GRADE_MAKE:-$make_command}
+steps="sources function eco-early flow reset-fanout equivalence early eco-function
+  grade-flow grade-equivalence grade-early grade-function"
 
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -31,12 +33,22 @@ step() {
 
 start=$(date +%s)
 
-# two branches
+# patched sources
+# The later levels all read them, so they are made once before the
+# branches start.
+step sources eco-sources
+
+# three branches
 # Each level's early sign-off follows the branch before it, on that
 # branch's cores: the ECO's after the function checks, and the ECO's bench
-# after the flow steps.
+# after the flow steps. The grade's branch starts once the 1.0 floorplan
+# stands, since the grade takes its pins.
 { step function ci-function; step eco-early ci-eco-early "$function_make_command"; } &
-step flow ci-flow && step reset-fanout reset-fanout && step equivalence equivalence && step early ci-early
+if step flow ci-flow; then
+  { step grade-flow grade-ci-flow "$grade_make_command" && step grade-equivalence grade-equivalence "$grade_make_command" \
+      && step grade-early ci-grade-early "$grade_make_command"; step grade-function ci-grade-function "$grade_make_command"; } &
+  step reset-fanout reset-fanout && step equivalence equivalence && step early ci-early
+fi
 step eco-function ci-eco-function
 wait
 
