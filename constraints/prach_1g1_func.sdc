@@ -24,7 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode pins
+# func runs with scan shift off
 set_case_analysis 0 [get_ports scan_en]
+# func keeps the reset synchronizers in the reset path
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] prach_common.sdc]
