@@ -44,37 +44,37 @@ proc vt_class {master} {
   }
 }
 
-# failing endpoints by unit
-proc vt_failing_units {} {
+# endpoints below the margin by unit
+proc vt_endpoint_units {margin} {
   set units {}
   foreach path [find_timing_paths -path_delay max -path_group core_clk -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max 0] {
-    set unit [vt_unit [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+      -endpoint_path_count 1 -slack_max $margin] {
+    set unit [regsub -all {\[\d+\]} [vt_unit [get_full_name [get_cells -of_objects [get_property $path endpoint]]]] {[*]}]
     set slack [get_property $path slack]
     if {![dict exists $units $unit]} {
-      dict set units $unit [list 0 0.0]
+      dict set units $unit [list 0 0 $slack]
     }
-    lassign [dict get $units $unit] count worst
-    dict set units $unit [list [incr count] [expr {min($worst, $slack)}]]
+    lassign [dict get $units $unit] count failing worst
+    dict set units $unit [list [incr count] [expr {$failing + ($slack < 0)}] [expr {min($worst, $slack)}]]
   }
-  set lines {}
+  set lines [list [format "  %-48s %9s %8s %9s" unit endpoints failing worst]]
   foreach unit [lsort [dict keys $units]] {
-    lassign [dict get $units $unit] count worst
-    lappend lines [format "  %-48s %6d %9.1f ps" $unit $count $worst]
+    lassign [dict get $units $unit] count failing worst
+    lappend lines [format "  %-48s %9d %8d %9.1f ps" $unit $count $failing $worst]
   }
   return $lines
 }
 
 estimate_parasitics -placement
 set vt_before [vt_core_summary]
-set vt_before_units [vt_failing_units]
+set vt_before_units [vt_endpoint_units $vt_margin]
 
 set vt_cells 0
 set vt_slvt 0
 set vt_cone {}
 foreach instance [get_cells *] {
   set master [get_property $instance ref_name]
-  if {![string match *_ASAP7_75t_* $master]} {
+  if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]} {
     continue
   }
   incr vt_cells
@@ -111,12 +111,10 @@ if {$vt_after > $vt_limit_pct / 100.0 * $vt_cells} {
   error "the SLVT plan takes $vt_after of $vt_cells cells, over $vt_limit_pct%"
 }
 
-set vt_by_unit {}
 set vt_by_class {}
 dict for {name entry} $vt_cone {
   lassign $entry master twin
   replace_cell [get_cells $name] $twin
-  dict incr vt_by_unit [vt_unit $name]
   dict incr vt_by_class [vt_class $master]
 }
 estimate_parasitics -placement
@@ -128,15 +126,11 @@ puts $report "after:  $vt_after_timing"
 puts $report [format "SLVT: %d of %d cells before (%.1f%%), %d swapped, %d after (%.1f%%)" \
   $vt_slvt $vt_cells [expr {100.0 * $vt_slvt / $vt_cells}] [dict size $vt_cone] $vt_after \
   [expr {100.0 * $vt_after / $vt_cells}]]
-puts $report "\nfailing endpoints by unit before the plan"
+puts $report "\nendpoints below $vt_margin ps by unit before the plan"
 puts $report [join $vt_before_units \n]
 puts $report "\nswapped by class"
 foreach class [lsort [dict keys $vt_by_class]] {
   puts $report [format "  %-10s %6d" $class [dict get $vt_by_class $class]]
-}
-puts $report "\nswapped by unit"
-foreach unit [lsort [dict keys $vt_by_unit]] {
-  puts $report [format "  %-48s %6d" $unit [dict get $vt_by_unit $unit]]
 }
 close $report
 puts "SLVT plan: [dict size $vt_cone] cells swapped, $vt_after of $vt_cells SLVT"
