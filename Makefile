@@ -16,11 +16,13 @@ export PLATFORM_DIR THREADS
 export MEMORIES := $(KIT)/memories.tcl
 
 # settings that a speed grade gives: its constraints, the layout whose pins
-# it keeps and its threshold voltage plan
+# it keeps, its threshold voltage plan and the distance from an input pin
+# beyond which the port gets a buffer at the pin
 export FUNC_SDC ?= constraints/prach_func.sdc
 export SHIFT_SDC ?= constraints/prach_shift.sdc
 export PIN_DEF ?=
 export VT_PLAN ?=
+export PORT_BUFFER_UM ?=
 export NETLIST := $(SYNTH)/prach.v
 export LAYOUT_DIR := $(LAYOUT)
 

@@ -17,7 +17,7 @@ CTS_INPUTS = $(LAYOUT)/placed.odb flow/cts.tcl tools/clock_tree.tcl $(BACKEND_TI
 cts: detail_place
 	$(call stage,cts,$(LAYOUT)/cts.odb,$(CTS_INPUTS),$(PNR) flow/cts.tcl)
 
-GLOBAL_ROUTE_INPUTS = $(LAYOUT)/cts.odb flow/global_route.tcl $(BACKEND_TIMING)
+GLOBAL_ROUTE_INPUTS = $(LAYOUT)/cts.odb flow/global_route.tcl $(BACKEND_TIMING) $(if $(PORT_BUFFER_UM),flow/port_buffers.tcl)
 global_route: cts
 	$(call stage,global_route,$(LAYOUT)/global_route.odb,$(GLOBAL_ROUTE_INPUTS),$(PNR) flow/global_route.tcl)
 

@@ -72,10 +72,10 @@ check-views: views
 	$(call refused,renamed_port,$(CHECK_SDC) --func $(VIEWS_CHECK)/prach_func_renamed.sdc,not found)
 	$(CHECK_SPEF) --spef ss=$(VIEWS)/prach_ss.spef --damage $(VIEWS_CHECK)/prach_ss_cut.spef
 	$(call refused,removed_net,$(CHECK_SPEF) --spef ss=$(VIEWS_CHECK)/prach_ss_cut.spef,FAIL spef ss: not annotated)
-	$(CHECK_MODEL) --mode func --pin $(CHECK_MODEL_PIN) --damage $(VIEWS_CHECK)/scaled_model/prach_ss.lib
-	$(call refused,scaled_arc,$(CHECK_MODEL) --mode func --models $(VIEWS_CHECK)/scaled_model,FAIL model: ss: $(CHECK_MODEL_PIN) setup)
-	$(CHECK_MODEL) --mode shift --pin '$(CHECK_SHIFT_PIN)' --offset 10 --damage $(VIEWS_CHECK)/raised_model/prach_shift_ss.lib
-	$(call refused,raised_shift_arc,$(CHECK_MODEL) --mode shift --models $(VIEWS_CHECK)/raised_model,FAIL model: ss: $(CHECK_SHIFT_PIN) setup)
+	$(CHECK_MODEL) --mode func --sdc $(FUNC_SDC) --pin $(CHECK_MODEL_PIN) --damage $(VIEWS_CHECK)/scaled_model/prach_ss.lib
+	$(call refused,scaled_arc,$(CHECK_MODEL) --mode func --sdc $(FUNC_SDC) --models $(VIEWS_CHECK)/scaled_model,FAIL model: ss: $(CHECK_MODEL_PIN) setup)
+	$(CHECK_MODEL) --mode shift --sdc $(SHIFT_SDC) --pin '$(CHECK_SHIFT_PIN)' --offset 10 --damage $(VIEWS_CHECK)/raised_model/prach_shift_ss.lib
+	$(call refused,raised_shift_arc,$(CHECK_MODEL) --mode shift --sdc $(SHIFT_SDC) --models $(VIEWS_CHECK)/raised_model,FAIL model: ss: $(CHECK_SHIFT_PIN) setup)
 	$(CHECK_MACROS) --table $(VIEWS)/prach_macros.txt --damage move --output $(VIEWS_CHECK)/prach_macros_moved.txt
 	$(call refused,moved_macro,$(CHECK_MACROS) --table $(VIEWS_CHECK)/prach_macros_moved.txt,$(CHECK_MACROS_MOVED))
 	$(CHECK_MACROS) --table $(VIEWS)/prach_macros.txt --damage remove --output $(VIEWS_CHECK)/prach_macros_cut.txt
@@ -87,8 +87,9 @@ check-views: views
 	$(CHECK_ABSTRACT) --lef $(VIEWS)/prach.lef || failed="$$failed abstract"; \
 	$(CHECK_SDC) --func $(VIEWS)/prach_func.sdc || failed="$$failed sdc"; \
 	$(CHECK_SPEF) --spef $(foreach corner,ss tt ff,$(corner)=$(VIEWS)/prach_$(corner).spef) || failed="$$failed spef"; \
-	for mode in func shift; do \
-	  $(CHECK_MODEL) --mode $$mode > $(VIEWS_CHECK)/model_$$mode.txt; status=$$?; cat $(VIEWS_CHECK)/model_$$mode.txt; \
+	for mode in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
+	  sdc=$${mode#*:}; mode=$${mode%%:*}; \
+	  $(CHECK_MODEL) --mode $$mode --sdc $$sdc > $(VIEWS_CHECK)/model_$$mode.txt; status=$$?; cat $(VIEWS_CHECK)/model_$$mode.txt; \
 	  [ $$status -eq 0 ] || failed="$$failed model_$$mode"; \
 	done; \
 	$(CHECK_MACROS) --table $(VIEWS)/prach_macros.txt || failed="$$failed macros"; \

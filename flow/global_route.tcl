@@ -60,6 +60,9 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+if {$::env(PORT_BUFFER_UM) ne ""} {
+  source flow/port_buffers.tcl
+}
 detailed_placement
 tee -variable route_log {global_route -end_incremental -verbose}
 check_placement -verbose

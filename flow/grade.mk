@@ -9,10 +9,11 @@ GRADE_PERIOD_NS = 0.909
 GRADE_SDC = constraints/prach_1g1_func.sdc
 GRADE_SHIFT_SDC = constraints/prach_1g1_shift.sdc
 GRADE_VT_PLAN = flow/vt_plan.tcl
+GRADE_PORT_BUFFER_UM = 20
 GRADE_SETTINGS = SYNTH=$(GRADE)/synth LAYOUT=$(GRADE)/layout STAMPS=$(GRADE)/stamps VIEWS=$(GRADE)/views \
   CHECKS_DIR=$(GRADE)/checks EQCHECK_DIR=$(GRADE)/eqcheck X_CHECK_RTL=$(ECO_SOURCES)/rtl \
   RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) \
-  PIN_DEF=$(LAYOUT)/floorplan.def VT_PLAN=$(GRADE_VT_PLAN) VIEW_LEVELS= \
+  PIN_DEF=$(LAYOUT)/floorplan.def VT_PLAN=$(GRADE_VT_PLAN) PORT_BUFFER_UM=$(GRADE_PORT_BUFFER_UM) VIEW_LEVELS= \
   CHECK_GDS_SIGNOFF=signoff/prach_1g1.toml
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
