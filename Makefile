@@ -87,8 +87,9 @@ picture: detail_place
 	$(call stage,picture,$(LAYOUT)/placed_floorplan.png,$(LAYOUT)/placed.def $(PICTURE_INPUTS),$(call picture_command,$(LAYOUT)/placed))
 
 # The README shows the final layout's picture, which this target copies.
+PICTURE_RUNS ?= runs/prach_floorplan.png
 picture-runs: picture-final
-	cp $(LAYOUT)/final_floorplan.png runs/prach_floorplan.png
+	cp $(LAYOUT)/final_floorplan.png $(PICTURE_RUNS)
 
 # floorplan check
 # The check first refuses a copy of the placed DEF with one cell moved into
@@ -202,17 +203,33 @@ check-withdrawn:
 	scripts/check_withdrawn.sh $(SYNTH)/prach.v $(FINAL_NETLIST)
 
 # SIGNOFF_FLAGS takes --record or --release for a closure or release run.
-# The three levels are built first, and then signed off one after the other,
-# each followed by the project's own checks on its layout.
+# The three levels are built first. The grade is then signed off beside
+# 1.0 and the ECO, which follow each other, each level followed by the
+# project's own checks on its layout. Each timer session of a sign-off
+# holds about 2 GB and its main process up to 10 GB, so each branch gets 5
+# jobs and its own checks 4 threads, to keep both within 48 GB. The grade's
+# branch prints its log when both are done.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 5
+OWN_CHECK_THREADS ?= 4
+GRADE_SIGNOFF_LOG = build/signoff/prach_1g1.log
 signoff: backend eco-backend grade-backend
-	@failed=""; \
-	$(SIGNOFF) run signoff/prach.toml -D synth=$(SYNTH) -D layout=$(LAYOUT) -j 8 $(SIGNOFF_FLAGS) \
+	@mkdir -p build/signoff; \
+	rm -f $(GRADE_SIGNOFF_LOG).failed; \
+	{ $(SIGNOFF) run signoff/prach_1g1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/prach_1g1 \
+	    || echo prach_1g1 > $(GRADE_SIGNOFF_LOG).failed; \
+	  $(MAKE) grade-own-checks THREADS=$(OWN_CHECK_THREADS) || echo grade-own-checks >> $(GRADE_SIGNOFF_LOG).failed; \
+	} > $(GRADE_SIGNOFF_LOG) 2>&1 & \
+	failed=""; \
+	$(SIGNOFF) run signoff/prach.toml -D synth=$(SYNTH) -D layout=$(LAYOUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/prach || failed="$$failed prach"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	$(SIGNOFF) run signoff/prach_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/prach_eco || failed="$$failed prach_eco"; \
-	$(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
-	$(SIGNOFF) run signoff/prach_1g1.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/prach_1g1 || failed="$$failed prach_1g1"; \
-	$(MAKE) grade-own-checks || failed="$$failed grade-own-checks"; \
-	echo "signoff: failed:$${failed:- none}"; \
+	$(MAKE) own-checks THREADS=$(OWN_CHECK_THREADS) || failed="$$failed own-checks"; \
+	$(SIGNOFF) run signoff/prach_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/prach_eco || failed="$$failed prach_eco"; \
+	$(MAKE) eco-own-checks THREADS=$(OWN_CHECK_THREADS) || failed="$$failed eco-own-checks"; \
+	wait; \
+	echo "signoff: the grade's branch, from $(GRADE_SIGNOFF_LOG)"; \
+	cat $(GRADE_SIGNOFF_LOG); \
+	failed="$$failed $$(cat $(GRADE_SIGNOFF_LOG).failed 2>/dev/null | tr '\n' ' ')"; \
+	failed=$$(echo $$failed); \
+	echo "signoff: failed: $${failed:-none}"; \
 	[ -z "$$failed" ]

@@ -14,7 +14,7 @@ GRADE_SETTINGS = SYNTH=$(GRADE)/synth LAYOUT=$(GRADE)/layout STAMPS=$(GRADE)/sta
   CHECKS_DIR=$(GRADE)/checks EQCHECK_DIR=$(GRADE)/eqcheck X_CHECK_RTL=$(ECO_SOURCES)/rtl \
   RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) \
   PIN_DEF=$(LAYOUT)/floorplan.def VT_PLAN=$(GRADE_VT_PLAN) PORT_BUFFER_UM=$(GRADE_PORT_BUFFER_UM) VIEW_LEVELS= \
-  CHECK_GDS_SIGNOFF=signoff/prach_1g1.toml
+  CHECK_GDS_SIGNOFF=signoff/prach_1g1.toml PICTURE_RUNS=runs/prach_1g1_floorplan.png
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
 grade-%: eco-sources floorplan
