@@ -13,6 +13,20 @@ prach,setup_slack_ns,0.036074
 prach,synth_cells,54795
 prach,timed_endpoints,41488
 prach,wire_length_um,321379
+prach_1g1,bench_group_cycles,195496
+prach_1g1,cell_area_um2,8945.46
+prach_1g1,core_area_um2,35631.8
+prach_1g1,die_area_um2,37314.9
+prach_1g1,excepted_endpoints,18262
+prach_1g1,exceptions,10
+prach_1g1,hold_slack_ns,0.009532
+prach_1g1,max_delays_ns,21.547
+prach_1g1,period_ns,0.909
+prach_1g1,power_mw,134.183
+prach_1g1,setup_slack_ns,0.03129
+prach_1g1,synth_cells,54997
+prach_1g1,timed_endpoints,41556
+prach_1g1,wire_length_um,318496
 prach_eco,bench_group_cycles,195479
 prach_eco,cell_area_um2,8931.31
 prach_eco,core_area_um2,35631.8
