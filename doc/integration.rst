@@ -74,6 +74,19 @@ lie within -2.21 to +1.56 ps of flat timing in func and -4.22 to +3.53 ps in
 shift, and their parasitics annotate 67,494 nets. Port timing and pins are
 those of 1.0, because the ECO changes no port and moves no pin.
 
+``make grade-views`` builds the views of the 1.1 GHz grade into
+``build/grade/views/`` under the same names, and ``make grade-own-checks``
+checks them against the grade's layout, with the grade's constraints in
+both modes. They passed the seven checks on the layout of K5, which F20
+rebuilt byte for byte: the models lie within -2.38 to +1.70 ps of flat
+timing in func and -2.45 to +1.73 ps in shift, with insertion within
+1.94 ps, and the parasitics annotate 67,510 nets. The abstract has the 1.0
+size and every pin of 1.0 in its place. The func models and constraints
+carry core_clk at 0.909 ns, so the level above times the grade against its
+own clock. The grade's input ports that lie far from their logic
+(``scan_in[3]``, ``scan_in[4]``, ``test_mode``, ``core_rst_n`` and
+``sample_rst_n``) each drive one buffer at the pin.
+
 The model check times a wrapper that holds one instance of the model against
 the flat netlist with each corner's SPEF, one corner per session, with the
 func constraints read as before the tree, so that the port budgets count from

@@ -1064,6 +1064,33 @@ allows neither. It takes the RTL of release 1.1 as it is, so a change that
 keeps the latency is outside the grade too, and belongs to a later release
 of both grades.
 
+Implementation
+~~~~~~~~~~~~~~
+
+The grade is built by the stages of 1.0 with four settings of its own
+(``flow/grade.mk``): its constraints, the signal pins of the 1.0
+floorplan copied shape for shape, an SLVT plan at placement, and a buffer
+at every input pin whose loads lie more than 20 um away. The outline,
+macro places, grid, placement density, tree and repairs are those of 1.0.
+
+Synthesis at 0.909 ns maps the lanes and the peak comparison for the
+grade's clock, and the first placement misses by 14.8 ps instead of B1's
+56.8 ps (K0). The SLVT plan then swaps every cell that has a data pin below
+15 ps of setup slack at placement for its SLVT twin, 711 cells, which
+brings SLVT to 4.0% of the standard cells and the placed slack to
++24.5 ps (K3). The 15 ps are the loss from placement to global routing at
+1.0 GHz (13 ps in F19). Full adders of the lane multipliers and
+accumulators, the AND-OR gates of the peak comparison and the registers at
+both ends of those paths took most of the swaps.
+
+Neither a macro nor a unit region moved, no register was duplicated, and
+the tree adds no skew beyond what the builder spends within its 30 ps
+bound. Hold is repaired at FF in ``func`` and ``shift`` on every register,
+so each path into a register that the builder clocks later is fixed for
+hold. The input pin buffers keep the port nets short, so that the timing
+models of the test ports stay within 5 ps of flat timing
+(``runs/grade_closure.rst``).
+
 Verification
 ------------
 

@@ -399,6 +399,72 @@ macros over the core.
      - 
      - 161 failing endpoints; 4,310 (1.0) and 4,331 (1.1) cells on
        failing paths
+   * - K0
+     - ``f13c3d7``
+     - grade: synthesis at 0.909 ns and detailed placement with the 1.0
+       settings and pins, no SLVT plan
+     - -14.8 ps
+     - -34.0 ps
+     - 
+     - 
+     - 
+     - 54,997 cells synthesized
+   * - K1
+     - ``f13c3d7``
+     - grade: placement with the first SLVT plan, which counted clock pins
+     - +39.2 ps
+     - 0
+     - 
+     - 
+     - 
+     - 5,022 cells swapped, 10.2% SLVT with taps
+   * - K2
+     - ``f13c3d7``
+     - grade: placement, SLVT on cones below 0 ps
+     - +10.9 ps
+     - 0
+     - 
+     - 
+     - 
+     - 269 cells swapped
+   * - K3
+     - ``f13c3d7``
+     - grade: routed, SLVT on cones below 15 ps
+     - +20.4 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 711 cells swapped, 4.0% SLVT; 19,376 um2, 54%
+   * - K4
+     - ``d342be0``
+     - grade: whole sign-off of K3, FAIL on the mode pins' missing reasons
+       and on the record
+     - +31.0 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 59,832 placed cells; 134.2 mW, IR 1.53%
+   * - K5
+     - ``a2a2a7a``
+     - grade: routed with buffers at five input pins; own checks passed
+     - +20.8 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 59,837 cells, 4.4% SLVT
+   * - K6
+     - ``a2a2a7a``
+     - grade: sign-off of K5 with ``--record``, the checks that give the
+       recorded figures
+     - +31.3 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 
+     - 
 
 Records
 -------
@@ -435,3 +501,4 @@ Records
   from 0.9 to 1.0 ns.
 * ``runs/grade_budget.rst``: B1, the budgets of the 1.1 GHz grade on the
   layouts of F19.
+* ``runs/grade_closure.rst``: K0 to K6, the closure of the 1.1 GHz grade.
