@@ -1,5 +1,5 @@
-CI time (C0, C1, C2, T1, T2, T3, C3, C4, C5, C6)
-=================================================
+CI time (C0 to C8, T1, T2, T3)
+==============================
 
 Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
 HOME and an empty build folder, pinned to 8 of the machine's 15 cores
@@ -199,6 +199,44 @@ function checks, 2 for the flow branch) on cores that nothing else used
    ci: eco-function 241 s passed
    ci: total 810 s
    ci: 7 passed, 0 failed
+
+The 1.1 GHz grade adds a third branch, which starts once the flow branch
+has the 1.0 floorplan, whose pins the grade takes: the grade's flow through
+global placement with the floorplan check, the equivalence of its placed
+netlist to the patched RTL, its early sign-off, and its lock, design and
+bench checks with core_clk at 0.909 ns. The patched sources are made once
+before the branches. Of 8 cores the function checks get 4 jobs, and the
+flow branch and the grade's 2 each.
+
+C7 ran ``.ci/run`` on a clean clone of ``3f2d8ef`` with an empty HOME, the
+reduced environment and ``taskset`` to 8 cores, beside the grade's whole
+sign-off K4 on the other cores (load 2.9 at the start). The grade's early
+sign-off failed on the two mode pins whose reasons the grade's constraints
+had dropped (``runs/grade_closure.rst``), and every other step passed, in
+1,049 s. C8 ran in the same way on a clean clone of ``a6211a4``, with the
+reasons back, beside the grade's record run K6 (load 2.3 at the end). It
+passed in 1,057 s:
+
+::
+
+   ci: sources 1 s passed
+   ci: function 930 s passed
+   ci: eco-early 126 s passed
+   ci: flow 71 s passed
+   ci: reset-fanout 2 s passed
+   ci: equivalence 37 s passed
+   ci: early 530 s passed
+   ci: eco-function 210 s passed
+   ci: grade-flow 64 s passed
+   ci: grade-equivalence 41 s passed
+   ci: grade-early 505 s passed
+   ci: grade-function 218 s passed
+   ci: total 1057 s
+   ci: 12 passed, 0 failed
+
+The function checks, now on 4 jobs instead of 6, set the total and the
+ECO's early run follows them. The grade's branch ended about 30 s before
+them.
 
 Open
 ----

@@ -488,9 +488,9 @@ Records
 * ``runs/release_18.rst``: F18, the release run of release 1.0.
 * ``runs/energy_banks_17.rst``: the rebanked energy buffers in F17, their
   paths, the withdrawn shape and the model match.
-* ``runs/ci_time.rst``: C0, C1, C2, T1, T2, T3, C3, C4, C5 and C6, the CI step
-  times, the cause of the early sign-off's time and the branches side by
-  side.
+* ``runs/ci_time.rst``: C0 to C8, T1, T2 and T3, the CI step times, the
+  cause of the early sign-off's time and the branches side by side, the
+  grade's among them.
 * ``runs/eco_root_mask.rst``: N1 and N2, the ROOT_MASK engineering change
   of release 1.1.
 * ``runs/release_19.rst``: F19, the release run of release 1.1, with the
