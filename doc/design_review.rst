@@ -412,8 +412,9 @@ reviewer's case on the bench. The other cases held as planned.
        in both modes with the delay that the tree gives at FF, and chain
        ordering is no longer offered as the remedy. B1's hold figure is
        stated as an FF session's, with the FF Liberty of each Vt.
-     - the grade's sign-off hold at FF in ``func`` and ``shift``, after the
-       clock tree and after routing
+     - the grade's sign-off hold at FF in ``func`` and ``shift``: +9.5 ps
+       in both (K6, F20), with hold repaired at FF in both modes on every
+       register after the tree and at global routing
    * - G3
      - low
      - The SLVT figures disagreed: 4,331 cells less 490 registers is 3,841,
@@ -422,12 +423,14 @@ reviewer's case on the bench. The other cases held as planned.
      - The 3,492 are the cells not yet in SLVT, registers included. The
        peak path also gains 13.3 ps of setup time at ``detect`` (32.2 to
        18.9 ps in B1's report), which gives +164.0 ps.
-     - B1 (``runs/grade_budget.rst``), and the grade's Vt count after
-       synthesis and after routing
+     - B1 (``runs/grade_budget.rst``), and the grade's Vt count: 5.4%
+       SLVT after synthesis, 4.0% after the plan at placement (K3) and 4.4%
+       in the final netlist (F20)
    * - G4
      - low
      - sample_clk's setup uncertainty was given as 244 ps, below 3% of
        8.138 ns (244.14 ps).
      - The constraints compute 3% of each period and give 244.14 ps, as
        the plan now states. The limits' 244 ps is a rounding below it.
-     - the sign-off's sdc check of every level
+     - the sign-off's sdc check of every level, passed at
+       ``prach_1g1`` in F20

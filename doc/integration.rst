@@ -77,8 +77,8 @@ those of 1.0, because the ECO changes no port and moves no pin.
 ``make grade-views`` builds the views of the 1.1 GHz grade into
 ``build/grade/views/`` under the same names, and ``make grade-own-checks``
 checks them against the grade's layout, with the grade's constraints in
-both modes. They passed the seven checks on the layout of K5, which F20
-rebuilt byte for byte: the models lie within -2.38 to +1.70 ps of flat
+both modes. They passed the seven checks on the layout of K5 and again in
+the release run F20, which rebuilt that layout byte for byte: the models lie within -2.38 to +1.70 ps of flat
 timing in func and -2.45 to +1.73 ps in shift, with insertion within
 1.94 ps, and the parasitics annotate 67,510 nets. The abstract has the 1.0
 size and every pin of 1.0 in its place. The func models and constraints

@@ -465,6 +465,36 @@ macros over the core.
      - 0
      - 
      - 
+   * - C7
+     - ``3f2d8ef``
+     - CI with the grade's branch, 8 cores beside K4: the grade's early
+       sign-off failed on two missing reasons
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,049 s, 11 of 12 steps passed
+   * - C8
+     - ``a6211a4``
+     - CI with the grade's branch, 8 cores beside K6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,057 s, 12 of 12 steps passed
+   * - F20
+     - ``727d757``
+     - release 1.2: make signoff from a clean checkout with --release,
+       SIGNOFF PASS at prach, prach_eco and prach_1g1, own checks passed
+       on all three
+     - +31.3 ps (grade at 0.909 ns); 1.0 and 1.1 as F19
+     - 0
+     - +9.5 ps (grade)
+     - 0
+     - 0
+     - 59,837 placed cells (grade), die 37,315 um2
 
 Records
 -------
@@ -502,3 +532,5 @@ Records
 * ``runs/grade_budget.rst``: B1, the budgets of the 1.1 GHz grade on the
   layouts of F19.
 * ``runs/grade_closure.rst``: K0 to K6, the closure of the 1.1 GHz grade.
+* ``runs/release_20.rst``: F20, the release run of release 1.2, with the
+  grade's worst paths.
