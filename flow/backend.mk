@@ -61,7 +61,7 @@ views_gds: $(VIEW_PREREQUISITES)
 
 # The views of the other levels are built with those of 1.0. Their own
 # calls of this target give VIEW_LEVELS empty.
-VIEW_LEVELS ?= eco-views grade-views
+VIEW_LEVELS ?= eco-views grade-views compact-views
 views: views_ss views_tt views_ff views_shift_ss views_shift_tt views_shift_ff views_abstract views_gds $(VIEW_LEVELS)
 
 # layout picture

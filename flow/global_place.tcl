@@ -9,8 +9,13 @@ source flow/constraints.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+set place_density 0.60
+if {$::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
+
 # first placement
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density $place_density
 
 # scan chains by location
 # Stitching only rewires the flops, so a placement is redone only for
@@ -24,7 +29,7 @@ if {[file exists flow/scan_stitch.tcl]} {
     }
   }
   if {$unplaced > 0} {
-    global_placement -incremental -density 0.60
+    global_placement -incremental -density $place_density
   }
 }
 

@@ -9,8 +9,7 @@ if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $pin_def -> pin_section]} {
 }
 
 # one rectangle on one layer, placed north, for each signal pin
-set tech [ord::get_db_tech]
-set copied 0
+set def_pins {}
 foreach entry [split [string map {" ;\n" "\x01"} $pin_section\n] \x01] {
   if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [string match {*+ SPECIAL*} $entry]} {
     continue
@@ -19,6 +18,18 @@ foreach entry [split [string map {" ;\n" "\x01"} $pin_section\n] \x01] {
         $entry -> layer_name left bottom right top x y]} {
     error "pin $name of $::env(PIN_DEF) is not one placed rectangle: $entry"
   }
+  lappend def_pins [list $name $layer_name $left $bottom $right $top $x $y]
+}
+
+# A level with another outline moves the pins by its own procedure.
+if {[info procs move_pins] ne ""} {
+  set def_pins [move_pins $def_pins $pin_def]
+}
+
+set tech [ord::get_db_tech]
+set copied 0
+foreach pin $def_pins {
+  lassign $pin name layer_name left bottom right top x y
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "pin $name of $::env(PIN_DEF) is not a port of this netlist"

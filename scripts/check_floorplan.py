@@ -115,10 +115,12 @@ class Layout:
         if not rows:
             raise CheckError(f"{path}: no rows")
         self.rows = []
+        self.site_steps = set()
         for x, y, count_x, count_y, step_x, step_y in rows:
             x, y = int(x) / self.dbu, int(y) / self.dbu
             width = int(count_x) * int(step_x) / self.dbu
             self.rows.append((x, y, x + width, y))
+            self.site_steps.add(int(step_x))
 
         for statement in statements(found.get("VIAS", "")):
             layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", statement)
@@ -183,7 +185,7 @@ class Layout:
         for statement in statements(found.get("SPECIALNETS", "")):
             net = statement.split()[1]
             use = re.search(r"\+ USE (\w+)", statement)
-            for shape in self.wires(statement):
+            for shape in self.wires(statement, extended=False):
                 self.special.append((net, use.group(1) if use else "SIGNAL") + shape)
 
         self.nets = {}
@@ -201,8 +203,13 @@ class Layout:
         self.core = (min(row[0] for row in self.rows), heights[0],
                      max(row[2] for row in self.rows), heights[-1] + min(steps))
 
-    def wires(self, statement):
-        """Each wire or via of a routed net as (layer, x1, y1, x2, y2)."""
+    def wires(self, statement, extended=True):
+        """Each wire or via of a routed net as (layer, x1, y1, x2, y2).
+
+        A wire of a regular net reaches half its width past each end point,
+        and one of a special net ends flush with them, as DEF defines it and
+        as the stream to GDS draws it.
+        """
         shapes = []
         for segment in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+(?=M\d|Pad)", statement)[1:]:
             words = segment.replace("(", " ( ").replace(")", " ) ").split()
@@ -242,8 +249,10 @@ class Layout:
                 for via_layer in self.vias[via]:
                     shapes.append((via_layer, x / self.dbu, y / self.dbu, x / self.dbu, y / self.dbu))
             for (x1, y1), (x2, y2) in zip(points, points[1:]):
-                shapes.append((layer, (min(x1, x2) - half) / self.dbu, (min(y1, y2) - half) / self.dbu,
-                               (max(x1, x2) + half) / self.dbu, (max(y1, y2) + half) / self.dbu))
+                along_x = half if extended or x1 == x2 else 0
+                along_y = half if extended or y1 == y2 else 0
+                shapes.append((layer, (min(x1, x2) - along_x) / self.dbu, (min(y1, y2) - along_y) / self.dbu,
+                               (max(x1, x2) + along_x) / self.dbu, (max(y1, y2) + along_y) / self.dbu))
             if len(points) == 1 and via is None:
                 x, y = points[0]
                 shapes.append((layer, x / self.dbu, y / self.dbu, x / self.dbu, y / self.dbu))
@@ -299,19 +308,57 @@ class Report:
             self.failures += 1
 
 
-def check_utilization(report, floorplan):
+def percent(share):
+    return f"{round(100 * share, 2):g}"
+
+
+def check_utilization(report, floorplan, target):
     core = floorplan.core
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     share = floorplan.cell_area() / core_area
-    report.result("utilization", abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.result("utilization", abs(share - target) <= UTILIZATION_TOLERANCE,
                   f"{100 * share:.2f}% of the {core_area:.0f} um2 core at the floorplan "
-                  f"(cells, taps and macros; target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
+                  f"(cells, taps and macros; target {percent(target)} +- {percent(UTILIZATION_TOLERANCE)})")
 
 
-def check_outline(report, layout):
+def check_outline(report, layout, sites=None, rows=None):
     width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
     report.result("aspect", abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
                   f"die {width:.2f} x {height:.2f} um, {width / height:.3f} (target {ASPECT} +- {ASPECT_TOLERANCE})")
+    if sites is None and rows is None:
+        return
+
+    # Rows under the keep-out and beside the macros are cut short, so the
+    # sites are counted over the core width and the rows by their heights.
+    if len(layout.site_steps) != 1:
+        raise CheckError(f"rows with site steps {sorted(layout.site_steps)}")
+    site_width = next(iter(layout.site_steps)) / layout.dbu
+    heights = sorted({row[1] for row in layout.rows})
+    row_height = min(b - a for a, b in zip(heights, heights[1:]) if b > a)
+    core = layout.core
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    counted_sites = round(core_width / site_width)
+    counted_rows = len(heights)
+    faults = []
+    if abs(counted_sites * site_width - core_width) > 1 / layout.dbu:
+        faults.append(f"core width {core_width:.3f} um is not a whole number of {site_width} um sites")
+    if abs(counted_rows * row_height - core_height) > 1 / layout.dbu:
+        faults.append(f"{counted_rows} rows do not fill the {core_height:.3f} um core height")
+    if sites is not None and counted_sites != sites:
+        faults.append(f"{counted_sites} sites, not {sites}")
+    if rows is not None and counted_rows != rows:
+        faults.append(f"{counted_rows} rows, not {rows}")
+    if not (layout.die[0] <= core[0] and layout.die[1] <= core[1]
+            and core[2] <= layout.die[2] and core[3] <= layout.die[3]):
+        faults.append("core outside the die")
+    target = " by ".join(part for part in (f"{sites} sites" if sites is not None else "",
+                                           f"{rows} rows" if rows is not None else "") if part)
+    report.result("outline", not faults,
+                  f"core {counted_sites} sites by {counted_rows} rows ({core_width:.3f} x {core_height:.3f} um), "
+                  f"die {width:.3f} x {height:.3f} um, margins {core[0] - layout.die[0]:.3f} west, "
+                  f"{core[1] - layout.die[1]:.3f} south, {layout.die[2] - core[2]:.3f} east, "
+                  f"{layout.die[3] - core[3]:.3f} north (target {target})"
+                  + ("" if not faults else f": {'; '.join(faults)}"))
 
 
 def check_keepout(report, layout):
@@ -700,6 +747,45 @@ def plant_keepout(source, target, layout):
     raise CheckError("no placed standard cell to move")
 
 
+def plant_taller_outline(source, target, layout):
+    """Write a copy of the layout whose die and core are one row taller, with a full row added on top."""
+    text = pathlib.Path(source).read_text()
+    rows = list(re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;\n",
+                            text, re.M))
+    heights = sorted({int(row.group(4)) for row in rows})
+    row_height = min(b - a for a, b in zip(heights, heights[1:]) if b > a)
+    top = [row for row in rows if int(row.group(4)) == heights[-1]]
+    below = [row for row in rows if int(row.group(4)) == heights[-1] - row_height]
+    left = min(int(row.group(3)) for row in rows)
+    right = max(int(row.group(3)) + int(row.group(6)) * int(row.group(8)) for row in rows)
+    step = int(rows[0].group(8))
+    name = f"ROW_{len(heights)}"
+    added = (f"ROW {name} {top[0].group(2)} {left} {heights[-1] + row_height} {below[0].group(5)} "
+             f"DO {(right - left) // step} BY 1 STEP {step} 0 ;\n")
+    last = rows[-1]
+    text = text[:last.end()] + added + text[last.end():]
+    die = re.search(r"^(DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ )(-?\d+)( \) ;)", text, re.M)
+    if die is None:
+        raise CheckError(f"{source}: no rectangular DIEAREA")
+    text = text[:die.start()] + f"{die.group(1)}{int(die.group(2)) + row_height}{die.group(3)}" + text[die.end():]
+    pathlib.Path(target).write_text(text)
+    print(f"planted {name} of {(right - left) // step} sites at y {(heights[-1] + row_height) / layout.dbu:.3f} um "
+          f"and a die {(int(die.group(2)) + row_height) / layout.dbu:.3f} um tall in {target}")
+
+
+def plant_missing_bank(source, target):
+    """Write a copy of a floorplan DEF with one energy bank left out."""
+    text = pathlib.Path(source).read_text()
+    match = re.search(r"^\s+- (\S+) fakeram7_256x34 .*?;\n", text, re.M | re.S)
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    if match is None or count is None:
+        raise CheckError(f"{source}: no energy bank among the components")
+    text = text[:match.start()] + text[match.end():]
+    text = text.replace(count.group(0), f"COMPONENTS {int(count.group(1)) - 1} ;", 1)
+    pathlib.Path(target).write_text(text)
+    print(f"planted a floorplan without {plain(match.group(1))} in {target}")
+
+
 def plant_long_chain(source, target, layout):
     """Write a copy of the layout in which one chain takes over half of another of its domain."""
     netlist = Netlist(layout)
@@ -759,9 +845,20 @@ def main():
                         help="write a copy of --placed with a cell in the keep-out, and check nothing")
     parser.add_argument("--plant-long-chain", metavar="DEF",
                         help="write a copy of --placed with one chain far longer than the mean, and check nothing")
+    parser.add_argument("--plant-taller-outline", metavar="DEF",
+                        help="write a copy of --placed with a die and core one row taller, and check nothing")
+    parser.add_argument("--plant-missing-bank", metavar="DEF",
+                        help="write a copy of --floorplan without one energy bank, and check nothing")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help=f"utilization target at the floorplan (default {UTILIZATION})")
+    parser.add_argument("--sites", type=int, help="core width in sites; checked only when given")
+    parser.add_argument("--rows", type=int, help="core height in rows; checked only when given")
     arguments = parser.parse_args()
 
     try:
+        if arguments.plant_missing_bank:
+            plant_missing_bank(arguments.floorplan, arguments.plant_missing_bank)
+            return 0
         masters, vias = read_lef(arguments.lef)
         placed = Layout(arguments.placed, masters, vias)
         if arguments.plant_keepout:
@@ -769,6 +866,9 @@ def main():
             return 0
         if arguments.plant_long_chain:
             plant_long_chain(arguments.placed, arguments.plant_long_chain, placed)
+            return 0
+        if arguments.plant_taller_outline:
+            plant_taller_outline(arguments.placed, arguments.plant_taller_outline, placed)
             return 0
         open_items = []
         for item in arguments.open:
@@ -778,8 +878,8 @@ def main():
             open_items.append((name, reason.strip()))
         floorplan = Layout(arguments.floorplan, masters, vias)
         report = Report(open_items)
-        check_utilization(report, floorplan)
-        check_outline(report, placed)
+        check_utilization(report, floorplan, arguments.utilization)
+        check_outline(report, placed, arguments.sites, arguments.rows)
         check_keepout(report, placed)
         check_taps(report, placed)
         buffer_a, buffer_b = energy_rows(placed)
