@@ -434,3 +434,131 @@ reviewer's case on the bench. The other cases held as planned.
        the plan now states. The limits' 244 ps is a rounding below it.
      - the sign-off's sdc check of every level, passed at
        ``prach_1g1`` in F20
+
+Area-recovery derivative
+------------------------
+
+The plan of the derivative ``prach_compact`` (the specification's section on
+it) was reviewed before its layout was judged, by a reviewer who had no part
+in it and who was given the specification, which states the requirements,
+and the derivative's limits. The cases worked were the outline in sites and
+rows against the die goal, the utilization, the macro places against the
+core, the keep-out and each other, the region areas against the synthesized
+areas, the pins on each edge against its length and tracks, the bank read
+path's wire budget, the IR-drop estimate and the macros' pin access. R15 to
+R18 are the findings of the review of the architecture plan's section on
+the derivative, and A1 to A7 those of this review. The other cases held as
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R15
+     - medium
+     - Global placement runs at a density of 0.60 for every level. Regions
+       sized at 65% of their synthesized area reach about 68.5% after the
+       5.4% repair growth of F19, so the placer must push about 12% of each
+       region's cells out of it.
+     - Regions are sized at no more than 60% of their synthesized area, and
+       the derivative places at a density of 0.65, a setting of its own
+       level (``flow/compact_settings.tcl``). 1.0 keeps 0.60.
+     - the density of each region after D0's first global placement:
+       front-end strip 56.5%, store channel 44.4%, gap west of the rows
+       34.3%, band 60.5%, strip above A 55.9% (``runs/compact_closure.rst``)
+   * - R16
+     - medium
+     - With buffer A at the top beside the keep-out, A's row must start at
+       x 82.3 um, and the front-end strip is at most 35.6 um wide, over 80%
+       dense at the sample domain's synthesized area.
+     - Buffer A lies below the keep-out and both rows run to the east core
+       edge. The front-end strip is 50.2 um wide and holds the front ends
+       at 59.4% of its free area.
+     - the front-end strip at 56.5% after D0's first global placement; the
+       floorplan check's macro legality and keep-out items on D0's placed
+       and routed layouts
+   * - R17
+     - low
+     - 137.8 um of core height is 510.4 rows. Rounding up as 1.0 did gives
+       511 rows and a die of 210.98 x 142.29 um, 30,020 um2, over the goal.
+     - The outline is stated in sites and rows: 3,828 sites by 510 rows,
+       a die of 211.032 x 142.02 um, 29,971 um2.
+     - ``die_area_um2`` in the derivative's whole sign-off (D0), and the
+       floorplan check's outline item
+   * - R18
+     - low
+     - The 53% starting utilization cannot hold in a 30,000 um2 slot, and
+       a check that holds the outline to itself passes any outline.
+     - The departure from 53% is the derivative's decision, made because
+       the slot sets the outline. Its floorplan check holds 66.4 +- 1% at
+       the floorplan, 3,828 sites by 510 rows and a die aspect of
+       1.5 +- 0.05.
+     - ``make compact-check-floorplan``: 66.39% in D0, and an outline one
+       row taller is refused in CI
+   * - A1
+     - high
+     - The band (3,169 um2) holds the lanes and the energy unit, 2,290 um2,
+       at 72%. The plan reached 58.9% only by pooling the band with the
+       strip above A, 44 um away beyond buffer A.
+     - The lanes' region is the band with the eight pair channels that open
+       onto it (5,866 um2, 39.0%). Raising buffer A by one 2.16 um step
+       (run D1) gave a band of 31.44 um, but its density after placement
+       rose to 61.2%, its timing at global route fell from +25.2 to
+       +19.2 ps and its global route overflowed, so D0's floorplan stays.
+     - the band at 60.5% after D0's first global placement, and the lane
+       multiplier and accumulator paths at global route (+30.8 and
+       +31.6 ps in D0)
+   * - A2
+     - medium
+     - The region table counted the 4.83 um gap west of the energy rows in
+       two regions, and either then broke 60%.
+     - The regions are disjoint, and the gap is one with the store channel
+       (2,039 um2 for the FIFOs and the combiner, 47.9%). The floorplan
+       stage writes the region table that the density measurement reads.
+     - D0's region densities (``runs/compact_closure.rst``)
+   * - A3
+     - low
+     - The unit areas and the remainder added to 8,738 um2, not to the
+       8,683 um2 of cells and taps stated.
+     - The table now takes every area from the synthesized netlist with
+       the scan flip-flops (8,501 um2 of cells and 182 um2 of taps); the
+       8,738 um2 were those after the first global placement, whose timing
+       mode resizes cells.
+     - the specification's region table (D0)
+   * - A4
+     - low
+     - Buffer B's read pins lie up to 43 um below the band, so with its read
+       register at the band's top the farthest bank is about 117 um away,
+       over the 110 um of the read-path budget.
+     - The figure is corrected. The placer chooses the register's place,
+       and the sign-off times every bank's read path at both corners.
+     - the energy read register class at global route (+218.1 ps in D0),
+       and the sign-off's setup check (D0)
+   * - A5
+     - low
+     - An outline one row taller passes the utilization (66.26%) and
+       aspect clauses, so the planted fault exercises only the outline.
+     - The check is also run on a floorplan with one energy bank left out,
+       whose utilization of 65.1% it must refuse.
+     - ``make compact-check-floorplan``, both planted faults refused
+   * - A6
+     - low
+     - The AHB-Lite pins span x 2.22 to 110.56 um and the strip above A
+       x 95.83 to 191.03 um, so only about 12 of 88 pins lie over the
+       registers' strip.
+     - The text is corrected. D1 spread the north pins over the strip
+       together with a change of the band, and was not taken (its band
+       density and global-route slack were worse); D0's pin places stand.
+       The hclk paths keep over 600 ps of slack.
+     - D0's hclk setup slack at global route (+620.4 ps) and its routed
+       layout without a violation
+   * - A7
+     - low
+     - The table's aspect of 1.486 is the die's, and the core's is 1.501.
+     - The table and the check name the die's aspect.
+     - the floorplan check's aspect item

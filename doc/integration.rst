@@ -281,3 +281,71 @@ count the same access twice, so the IR drop is on the safe side.
 The macros' views are typical only. Their timing is used at every corner
 with a 10% derate, against 5% on the cells, and every figure that rests on
 them (macro paths, power and IR drop) is an estimate.
+
+Build targets
+-------------
+
+``make ci``, the test command that CI runs on every landing, runs the
+function checks of the sign-off command (lock, design, bench, coverage and
+mutants) beside a flow branch, which takes the flow through global
+placement with the floorplan check, the reset fan-out check, the
+equivalence of the stitched netlist to the RTL and the early sign-off on the
+placed layout. The ECO level follows in each branch. Its early sign-off on
+the patched synthesized netlist runs after the function checks, and its
+lock, design and bench checks on the patched copy after the flow steps.
+Once the 1.0 floorplan stands, a third branch runs the 1.1 GHz grade: its
+flow through global placement with the floorplan check, the equivalence of
+that netlist to the patched RTL, the early sign-off on its placed layout,
+and its lock, design and bench checks with core_clk at 0.909 ns.
+
+The branches share ``CI_CORES`` cores, which defaults to the count that
+``nproc`` gives, at most 8. Half of them go to the function checks, which
+take longest, and a quarter to each other branch. Each step prints its wall
+time and keeps its log in ``build/ci``, and a step that fails or is not
+reached fails the command. ``runs/ci_time.rst`` gives the step times.
+
+The other targets are listed below.
+
+===========================  =====================================================
+target                       result under ``build/``
+===========================  =====================================================
+``make synth``               synthesized netlist and cell counts
+``make detail_place``        placed database and timing report
+``make backend``             clock trees, routing, GDS, views and picture
+``make views``               hand-off views in ``build/views``
+``make check-views``         the views checked against the final layout, each
+                             check first refusing a damaged copy
+``make signoff``             the three levels built to GDS and views, then every
+                             check of the sign-off command and the own checks on
+                             each, the grade beside 1.0 and the ECO
+``make own-checks``          scan shift through every chain, four-state reset
+                             check, reset fan-out, withdrawn memory, SLVT share,
+                             the floorplan check on the routed layout and the view
+                             checks
+``make energy-paths``        the rebanked energy buffers' paths on the parasitics
+                             of the last whole sign-off
+``make grade-budget``        both levels' routed layouts timed with core_clk at
+                             0.909 ns, the budgets of the 1.1 GHz grade
+``make picture-runs``        the floorplan picture of the 1.0 layout, copied into
+                             ``runs/``
+``make eco-layout``          the ECO's patched copy, its reference synthesis and
+                             its layout in ``build/eco``
+``make eco-views``           the ECO's GDS and hand-off views
+``make eco-own-checks``      the own checks on the ECO's netlist, layout and
+                             views, with the equivalence of its routed netlist to
+                             the patched RTL
+``make eco-picture-runs``    the picture of the 1.1 layout with the new cells
+                             ringed, copied into ``runs/``
+``make eco-rerouted``        the nets that the ECO's router rerouted beyond the
+                             touched ones, in ``build/eco/layout/rerouted.txt``
+``make bench-periods``       the testbench of both levels at core_clk periods of
+                             0.9, 0.909, 0.95 and 1.0 ns, each from a scratch
+                             design description in ``build/periods``
+``make grade-TARGET``        TARGET of this table for the 1.1 GHz grade, in
+                             ``build/grade``: ``grade-backend``,
+                             ``grade-views``, ``grade-own-checks`` and so on
+``make grade-picture-runs``  the picture of the grade's layout, copied into
+                             ``runs/``
+===========================  =====================================================
+
+A stage runs again only when the content of its inputs changes.

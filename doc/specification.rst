@@ -1091,6 +1091,199 @@ hold. The input pin buffers keep the port nets short, so that the timing
 models of the test ports stay within 5 ps of flat timing
 (``runs/grade_closure.rst``).
 
+Area-recovery derivative
+------------------------
+
+The level ``prach_compact`` is release 1.1, the 1.0 RTL with the ROOT_MASK
+patch of ``eco/``, implemented afresh at 1.0 GHz for a slot of at most
+30,000 um2, where release 1.0 takes 37,315 um2. The accelerator carries
+four detectors, and the next chip gives each one such a slot. The
+derivative is released as 1.3.
+
+Fixed items
+~~~~~~~~~~~
+
+Everything at the block's boundary stays, so that the derivative drops
+into the next chip's wiring: the port list, the edge of every pin
+(samples west, AHB-Lite north, report link east, clocks, resets and scan
+south), the order of the pins along each edge as in the 1.1 final DEF,
+and the 20 x 20 um keep-out at the north-east die corner with no cell and
+no wire below M8. The RTL, model and testbench are those of release 1.1,
+and so are the clocks, modes, uncertainties, port budgets and exceptions
+of both modes (``constraints/prach_func.sdc`` and
+``constraints/prach_shift.sdc``). The 22 macros, the energy buffers on
+eight 256x34 banks each read at the old latency, full scan on 16 chains
+and the clock gates stay as in 1.0. So do the SLVT cap of 28%, the IR-drop
+limit of 3% per rail with the memory power at 1 GHz, signals on M1 to M7
+and power on M8 and M9. The limits are in
+``signoff/prach_compact.limits.toml``, which differs from 1.0's only in the
+die-area goal of 30,000 um2.
+
+Releases 1.0, 1.1 and 1.2 must still rebuild byte for byte. Every flow
+change for the derivative is therefore a setting or a script of its own
+level, and no default of the 1.0 flow changes.
+
+Outline
+~~~~~~~
+
+The die keeps the 2.16 um margin of 1.0 around a core of whole sites
+(0.054 um) and rows (0.27 um). A 3:2 core of 30,000 um2 less the margin
+would be 137.8 um high, or 510.4 rows. Rounding up as 1.0 did gives 511
+rows, a die of 210.98 x 142.29 um and 30,020 um2, over the goal, so the
+rows are counted down:
+
+=================  ==================  ==============
+item               derivative          1.0
+=================  ==================  ==============
+core               3,828 sites x 510   4,280 sites x
+                   rows                571 rows
+core size          206.712 x 137.70    231.12 x 154.17
+                   um                  um
+core area          28,464 um2          35,632 um2
+die                211.032 x 142.02    235.44 x 158.49
+                   um                  um
+die area           29,971 um2          37,315 um2
+die aspect         1.486               1.486
+=================  ==================  ==============
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is counted as in 1.0: standard cells, taps and macros over the
+core area. The 1.1 synthesis gives 8,683 um2 of cells and taps with the
+scan flip-flops swapped in, and the macros take 10,214 um2, so the
+derivative starts at 18,897 / 28,464 = 66.4% (run D0), against 53% in 1.0.
+The 53% starting utilization of the requirements would need a core of
+about 35,650 um2, which the slot cannot hold. The departure is therefore a
+decision of the derivative, made because the slot sets the outline. The
+derivative's floorplan check holds 66.4 +- 1% at the floorplan, the
+outline in sites and rows of the table above and a die aspect of
+1.5 +- 0.05. It is seen to fail on an outline one row taller, and on a
+floorplan with one energy bank left out, whose utilization is 65.1%.
+
+Outside the macros and the keep-out (318 um2 of it lies in the core), the
+standard cells fill about 48% of the free area before placement repair,
+against 34% in 1.0.
+
+Floorplan
+~~~~~~~~~
+
+The 1.0 arrangement does not fit. From west to east it uses 45.4 um of
+front end, 43.44 um of store columns and an energy row of 106.7 um that
+ends 1.6 um west of the keep-out. In the derivative's core the keep-out
+begins 188.9 um from the west edge, so that arrangement is 8.3 um too
+long. The
+derivative keeps the data flow from west to east and moves buffer A below
+the keep-out, so that both energy rows run to the east core edge. Buffer
+A's top then lies a halo below the keep-out and the store columns and the
+front ends take the whole height west of the rows.
+
+From west to east, in die coordinates:
+
+1. The front-end strip, x 2.16 to 52.36 um, over the whole height, beside
+   the sample pins.
+2. The six fakeram_256x64 in two columns of three, pins facing east (MY),
+   x 52.38 to 95.83 um, with a 10 um channel between the columns for the
+   FIFO read sides and the combiner. The replica stores are at the top.
+   The columns end 4.86 um west of the energy rows, where the east
+   column's pins reach M5.
+3. The energy buffers, x 100.66 to 207.79 um, each a row of four facing
+   pairs with an 8 um channel for the first multiplexer level, banks in
+   root order from the west: buffer B at y 4.32 um above a 2.16 um south
+   strip, buffer A at y 77.76 um, its top 2.26 um below the keep-out.
+4. The band between the rows, y 47.40 to 76.68 um (29.28 um high), for the
+   correlator lanes, the second and third multiplexer levels, the read
+   registers and the energy unit. The report pins are on the east edge
+   within the band.
+5. The strip above buffer A, y 120.84 to 139.86 um (19.02 um high), up to
+   the keep-out, for the peak and report units, the AHB registers and
+   their crossings, under the AHB-Lite pins.
+
+Macro origins go up to whole sites in x and to the 2.16 um grid in y, where
+rows and the macros' M4 pin tracks meet. Each region is sized from the
+synthesized area of the units that it holds at no more than 60% of its
+free area. About 5% of repair growth then still stays under the
+placement density of 0.65, which the derivative sets for itself
+(``flow/compact_settings.tcl``; 1.0 places at 0.60). The synthesized
+areas count the scan flip-flops (8,501 um2 of cells and 182 um2 of taps),
+and the free areas leave out the macros and the keep-out (run D0):
+
+========================  ========  =============================  ========  =======
+region                    free um2  units                          cell um2  planned
+========================  ========  =============================  ========  =======
+front-end strip           6,912     front ends                     4,109     59.4%
+store channel and the     2,039     FIFOs 638, combiner 338        976       47.9%
+gap west of the rows
+band and the eight pair   5,866     lanes 2,028, energy 262        2,290     39.0%
+channels
+strip above A             1,719     peak 437, registers 210,       727       42.3%
+                                    report 80
+========================  ========  =============================  ========  =======
+
+The band alone (3,169 um2) would hold the lanes and the energy unit at 72%,
+so the lanes also take the pair channels, which open onto the band and need
+only the first multiplexer level. The remaining 399 um2 of cells (clock
+gates, synchronizers and gates that synthesis did not name by unit) spread
+over every region. The core's aspect is 1.501 and the die's 1.486.
+
+Pins
+~~~~
+
+The pins keep the 1.1 order on their edges. ``flow/compact_floorplan.tcl``
+reads the pins of the 1.0 floorplan, which the 1.1 final DEF keeps pin for
+pin, and moves each along its edge. On the west, north and south edges a
+pin keeps its share of the edge's length between corner gaps of 2.16 um.
+The report pins keep their spacing, centred on the band. Each pin goes to
+its layer's track grid, at least two tracks after the one before it.
+
+=======  ======  ===================  ============
+edge     pins    span (um)            layer
+=======  ======  ===================  ============
+west     142     60.78 to 97.84       M4
+north    88      2.22 to 110.56       M5
+east     66      58.24 to 65.82       M4
+south    36      2.22 to 208.86       M5
+=======  ======  ===================  ============
+
+An input pin whose load lies more than 20 um away gets a buffer at the pin,
+as in the 1.1 GHz grade, so that the port's timing model stays within 5 ps
+of flat timing.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the strap rules of 1.0 (see Power grid above) and is drawn
+for the new macro places by the same script, which finds the macro
+channels by query and puts an M5 pair in each. The energy banks keep their
+strap pitches and their current density, so each term of the 1.0 estimate
+at the worst bank stays: M6 runs of 5.4 um at most (3.7 mV), M7 spans of
+5.4 um (1.4 mV), M8 spans of 21.6 um (1.9 mV) and four M5 straps a net on
+each bank (2.3 mV), about 11 mV (1.6%) in all. The rows now reach the
+east core edge, where the last M9 strap of VDD lies at x 207.36 um and the
+last of VSS at 188.96 um. The M8 straps of VSS over the easternmost banks
+are then fed from one end only, over up to 18.8 um. For a strap fed at one
+end the drop is about ``q L^2 r / 2``, so that term grows from 1.9 mV to
+about 5.8 mV, and the estimate at the worst bank of VSS is about 15 mV
+(2.4%), against 18.9 mV at 3% of 0.63 V. Power is that of 1.1, about
+122.8 mW.
+
+Budgets
+~~~~~~~
+
+The bank read path keeps the budget of the energy buffers (see Energy
+buffers above), which allows up to 110 um of wire from a bank to its read
+register. A row is 106.7 um long and its read register lies in the band.
+The farthest bank of buffer B is about 53 um along the row from the middle,
+and its read pins lie up to 43 um below the band, so a read register in
+the lower half of the band stays within about 110 um of every bank. The
+placer chooses the register's place, and the sign-off times the path.
+
+Timing starts from 1.1's +31.5 ps at SS and +9.3 ps of hold at FF (F19).
+The shorter wires help, and the denser placement costs detours, so
+congestion is judged at global route before detailed routing. A path or a
+congestion that the outline cannot close is listed with its figure and the
+change that it would need, and the die goal is not relaxed.
+
 Verification
 ------------
 

@@ -1,4 +1,4 @@
-CI time (C0 to C8, T1, T2, T3)
+CI time (C0 to C9, T1, T2, T3)
 ==============================
 
 Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
@@ -237,6 +237,94 @@ passed in 1,057 s:
 The function checks, now on 4 jobs instead of 6, set the total and the
 ECO's early run follows them. The grade's branch ended about 30 s before
 them.
+
+The derivative's branch
+-----------------------
+
+The area-recovery derivative adds three steps: its flow through global
+placement with the floorplan check at its own targets (``compact-ci-flow``),
+the equivalence of its placed netlist to the patched RTL with the stages of
+the ECO's synthesis (``compact-equivalence``), and its early sign-off on the
+placed DEF (``ci-compact-early``). Its design and bench checks read the same
+design.json, RTL, testbench and model as the ECO's, so the ECO's function
+step covers them. Its lock check runs in its early sign-off.
+
+A fourth branch with cores of its own would have taken them from the
+function checks, which set the total, or left one core to an early sign-off
+of eight timer processes. The 8 cores are therefore split as in C8 (4 jobs
+for the function checks and two layout lanes of 2 cores), and the steps are
+placed so that both lanes hold about the same work. The patched sources and
+their synthesis are made first on all 8 cores, because the ECO's early
+sign-off and the derivative both read that netlist and must not synthesize it
+at the same time. The 1.0 lane runs the 1.0 steps and then the derivative's
+early sign-off. The lane of the later levels runs the ECO's function checks
+while the 1.0 floorplan is made, then the flow and equivalence of the grade
+and of the derivative, the grade's early sign-off and the grade's function
+checks. The derivative's early sign-off waits until the other lane has
+placed the derivative and proved it equivalent.
+
+C9 ran ``.ci/run`` on the working tree of ``4c04547`` with the derivative's
+branch, copied over a clean clone, with an empty build folder, an empty HOME,
+the reduced environment of C4 and ``taskset`` to cores 7 to 14. In that copy
+flow/compact.mk also gave the floorplan check the derivative's targets
+(``CHECK_ARGS="--utilization 0.664 --sites 3828 --rows 510"``). A sign-off of
+the derivative and other jobs ran on the machine at the same time without
+being pinned. CI failed after 924 s, because the derivative's placed DEF
+fails the keep-out check:
+
+::
+
+   compact-flow: PASS utilization: 66.39% of the 28464 um2 core at the floorplan (cells, taps and macros; target 66.4 +- 1)
+   compact-flow: PASS outline: core 3828 sites by 510 rows (206.712 x 137.700 um), die 211.032 x 142.020 um, ...
+   compact-flow: FAIL keep-out: 20 x 20 um at the north-east corner: 4 faults, such as cell _082517_; cell _100797_; VSS wire on M7; VSS wire on M7
+   ci: total 924 s
+   ci: 12 passed, failed: compact-early compact-flow compact-equivalence
+
+Two cells of the global placement overlap the keep-out, and the M7 shapes of
+two VSS vias reach 0.012 um into it (to y = 122.032 um, with the keep-out
+starting at 122.020 um). The three planted faults were refused as in
+``make compact-check-floorplan``, the taller outline with
+``FAIL outline: ... 511 rows, not 510``.
+
+=============================  ==========  ==========
+step                           C8          C9
+=============================  ==========  ==========
+sources (C9: and synthesis)    1           18
+function checks                930         809
+ECO early sign-off             126         66
+1.0 flow and floorplan         71          79
+reset fan-out                  2           2
+equivalence                    37          33
+early sign-off                 530         500
+derivative early sign-off                  not run
+ECO function checks            210         222
+grade flow and floorplan       64          63
+grade equivalence              41          33
+derivative flow and floorplan              55, failed
+derivative equivalence                     not run
+grade early sign-off           505         399
+grade function checks          218         134
+total                          1,057       924
+cores of function, lanes       4, 2, 2     4, 2, 2
+cores used on average                      4.9
+load at start, end             7.5, 2.3    5.5, 10.8
+=============================  ==========  ==========
+
+In C8 the ECO's function checks ran on the flow branch after its early
+sign-off, and the ECO's synthesis (14 s) in its early sign-off step. In C9
+the lane of the later levels set the total (18 s for the sources and 906 s
+of its own steps). The average of the cores used is the CPU time over the
+wall time as ``/usr/bin/time`` gave them (4,510 s over 924 s).
+
+The two steps that the failure left out were then run alone in the C9 build
+folder with the same environment, each pinned to 2 cores, at a load of about
+5 to 7. The equivalence passed in 21 s (EQUIVALENT, exit 0) and the early
+sign-off in 286 s (4 passed, lock not applicable). With these times the lane
+of the later levels would have ended near 945 s and the 1.0 lane near 920 s,
+or near 1,130 s had the derivative's early sign-off taken the 500 s of the
+1.0 one in C9. This is an estimate from separate runs. A whole CI run with
+the derivative's steps passing was not made, because its placed DEF fails
+the keep-out check.
 
 Open
 ----

@@ -1,0 +1,184 @@
+Releases
+========
+
+Alunite-PRACH is one flat ASAP7 layout of the PRACH detector with 22 SRAM
+macros. Each release is a sign-off level of its own, with its configuration
+in ``signoff/``. Releases 1.1 and 1.2 rebuild the layouts of the earlier
+releases byte for byte.
+
+=======  =================  ===========  ==========================================
+release  level              commit       sign-off runs
+=======  =================  ===========  ==========================================
+1.0      ``prach``          ``867af76``  F17 (closure, ``df82066``), F18 (release)
+1.1      ``prach_eco``      ``87d4982``  N2 (record, ``464c79a``), F19 (release)
+1.2      ``prach_1g1``      ``727d757``  K6 (record, ``a2a2a7a``), F20 (release)
+1.3      ``prach_compact``  pending      pending
+=======  =================  ===========  ==========================================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``867af76``. Its figures come from the closure run F17
+(``runs/closure_17.rst``) and its release run F18 (``runs/release_18.rst``),
+each a clean ``make signoff`` that gave SIGNOFF PASS at level ``prach``.
+
+Energy buffers on eight banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory release withdraws fakeram7_2048x39, which the plan had as one
+energy buffer. The kit setup step drops that shape from the kit's list of
+memories at build time and changes nothing else, and each buffer is built
+from eight fakeram7_256x34 banks, sixteen in all. The read keeps its old
+latency. The banks are read, the bank is selected by three levels of 2:1
+multiplexers and the result is registered in the read cycle. The reference
+model keeps the 2048-word memory's timing, and the block matches it cycle
+for cycle at its ports.
+
+In F17 the worst read path, from a bank of buffer A through the
+multiplexers into the read register, has +395.5 ps of setup slack at SS,
+after 251.8 ps of derated bank access, and buffer B's has +312.7 ps. The
+read-add-write paths back into the banks have +148.3 and +132.5 ps, and hold
+into the bank inputs at FF +42.0 and +26.9 ps. Each buffer's banks lie in
+one row 106.9 um long, in facing pairs 8.03 um apart. Every bench run
+matches the model on the RTL and on the synthesized and final netlists, and
+neither netlist holds the withdrawn shape. ``runs/energy_banks_17.rst``
+gives the paths step by step.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ROOT_MASK, with which the scheduler's firmware
+mutes the detection records of chosen roots while every other root keeps its
+preamble indices. It is made as an engineering change (ECO) on the routed
+layout of release 1.0, which stays as it was.
+
+Release 1.1 is commit ``87d4982``, signed off by its release run F19
+(``runs/release_19.rst``), one clean ``make signoff`` with the release bars
+that gave SIGNOFF PASS at level ``prach`` and at the ECO's level
+``prach_eco``, with every own check passed on both. Release 1.1 keeps the
+1.0 RTL, model, testbench and flow, so ``make`` rebuilds the 1.0 database
+byte for byte.
+
+The change is three patches in ``eco/`` (RTL, model and testbench), which
+``make`` applies to a copy under ``build/eco``. The patched RTL is
+synthesized as the ECO's reference netlist, and ``flow/eco_root_mask.tcl``
+adds the change to the final 1.0 database. The script finds what it edits
+by query, places the new cells in free sites beside their neighbours,
+stitches the new flip-flops into a chain of their own clock, hangs them on
+that clock's tree and routes only the touched nets. No cell of 1.0 is moved,
+resized or removed. The ECO has its own sign-off configuration,
+``signoff/prach_eco.toml``, with the same locked limits, a ``[frozen]``
+table that starts from the 1.0 layout and goals on the frozen figures.
+``runs/eco_root_mask.rst`` records the change.
+
+After release 1.1 the testbench of both releases was made ready for the
+1.1 GHz speed grade. Every scenario that depends on how long a core job
+lasts is derived from the core period, and both benches pass every run at
+core periods of 0.9, 0.909, 0.95 and 1.0 ns (``runs/bench_periods.rst``).
+The testbench, the model and the stimulus were then locked.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.1 GHz speed grade, level ``prach_1g1``. It is the RTL
+of release 1.1 implemented afresh with core_clk at 0.909 ns and 27.3 ps of
+setup uncertainty, in the die, pins and macros of 1.0, so that either grade
+drops into one slot.
+
+Release 1.2 is commit ``727d757``, signed off by its release run F20
+(``runs/release_20.rst``), one clean ``make signoff`` with the release bars
+that gave SIGNOFF PASS at ``prach``, ``prach_eco`` and ``prach_1g1``, with
+every own check passed on all three.
+
+``make grade-TARGET`` runs the 1.0 stages in ``build/grade`` with the
+grade's settings (``flow/grade.mk``). These are its constraints
+(``constraints/prach_1g1_*.sdc``), the pins of the 1.0 floorplan, an SLVT
+plan on the cones of the paths below 15 ps at placement
+(``flow/vt_plan.tcl``) and a buffer at every input pin with a distant load
+(``flow/port_buffers.tcl``). Every 1.0 default is unchanged, and the 1.0
+and 1.1 layouts rebuild byte for byte. The grade's plan and budgets are in
+the specification's section on the speed grade (run B1,
+``runs/grade_budget.rst``) and its closure in ``runs/grade_closure.rst``.
+Its sign-off configuration is ``signoff/prach_1g1.toml``, whose
+``[frozen]`` table holds the ports, pins, pin order and outline to those of
+the 1.0 layout.
+
+Release 1.3
+-----------
+
+Release 1.3 is the area-recovery derivative, level ``prach_compact``. It
+implements the function of release 1.1 at 1.0 GHz in a die of at most
+30,000 um2, 211.032 x 142.02 um (29,971 um2). Its commit, runs and figures
+are pending.
+
+Known weaknesses
+----------------
+
+* Three of 30 mutants survive over all modules and none of 20 in control
+  logic, in 1.0 (runs M17, F17 and F19) and in 1.1 (N2, F19) alike, and the
+  same three. All three are equivalent at 12 lanes, as the specification's
+  verification section argues: an inverted sequencer register that is always
+  read an odd number of cycles after its load (``prach_sequencer.sv``,
+  ``buffer``), a front-end clock gate held open, which only reloads registers
+  with their own values, and a lane gate's test enable held at 1, whose
+  registers are rebuilt by the next pass's pre-roll. The mutants of N2 and
+  F19 drew none of the ECO's new logic. Four faults of level ``prach_eco``
+  cover it instead (muting tied off, the mask not copied, a decode that
+  aliases 0x440 and the write rule removed), and the bench caught each in
+  N3 and, after it was made period-independent, in N4
+  (``runs/eco_faults.rst``), and at both ``prach_eco`` and ``prach_1g1`` in
+  the release run F20.
+* The 1.0 testbench checks the occasion-number wrap only where the number
+  becomes 0 after 254 drops. The 1.1 testbench (``backpressure``) also
+  reports an occasion numbered 255 and the second wrap to 0, against the
+  model.
+* ``scan_en`` is held at 0 in the bench, and ``test_mode`` is raised only for
+  one-cycle resets of the core and the sample logic. The chains are checked
+  by the own scan shift, and the rest of the reset bypass only by the
+  sign-off crossing entries.
+* The power and IR figures rest on typical-only macro views and on the macro
+  power that the limits add (50.0 of the macros' 112.1 mW), and the macro
+  paths on those views with a 10% derate. They are estimates.
+* Hold at FF has 9.3 ps of slack beyond the 8 ps uncertainty, in both
+  releases. In 1.1 the worst setup path is the peak unit's detection rule,
+  +31.5 ps, which the ECO's mute gate lengthened by 28 ps.
+* The shift-mode models time each test port against its chain's clock, which
+  the level above must give them (``doc/integration.rst``). The closest
+  figure, ``scan_in[4]``, lies 4.22 ps from the flat timing against a bound
+  of 5 ps. Its port net runs 116 um to its first cell in 1.0 and 1.1. The
+  grade puts a buffer at the pin of each such port, and its closest figure
+  is 2.45 ps (K5).
+* The ECO level's early sign-off in CI runs on the patched synthesized
+  netlist, whose chains are not stitched yet, and fails the two test-port
+  false paths as matching no path, which the command's help says it does not
+  judge with unstitched chains. The row stands in ``signoff/pending`` with a
+  ``tool:`` reason, and the whole run judges the exceptions on the stitched
+  layout, where they passed (N2, F19).
+* The ECO level's equivalence check proves the lanes' product registers only
+  with ``patience = 4`` (2,366 s into N2, 2,140 s into F19), because the
+  patched synthesis maps the multipliers in another structure than the 1.0
+  netlist that the layout keeps. The own check ``eco-equivalence`` proves the
+  routed ECO netlist equal to the patched RTL in under two minutes.
+* The 1.1 testbench's 12 runs took 31.3 to 44.2 s together on the RTL at
+  core periods from 0.9 to 1.0 ns (Q1), over the 40 s that the sign-off
+  command asks at 0.9 and 0.95 ns, which lengthens its gate simulation and
+  mutants. No level runs at those two periods. At the levels' own periods
+  the benches took 21.7 s (``prach``, 1.0 ns), 31.8 s (``prach_eco``,
+  1.0 ns) and 31.3 s (0.909 ns, run at 0.910 ns) in Q1, but the grade's took
+  43 s in K6, beside a CI run, and 44.4 s in F20, beside the other levels'
+  sign-off, and the sign-off noted it both times. The figures move with the
+  machine's load by a third or more.
+* At a core period whose greatest common divisor with hclk's 2,500 ps is
+  2 ps (0.902 or 0.906 ns, say), some core_clk and hclk rising edges meet
+  and the testbench only prints a note. The 1.0 bench passed on the RTL at
+  0.902 and 0.906 ns. No netlist was simulated at such a period.
+* The abstract check compares the cells' LEF geometry, not their GDS, and
+  does not compare the DEF's own blockages (the keep-out) with the LEF.
+* The grade's SLVT plan takes the cones below 15 ps at placement, a margin
+  drawn from one run, the 13 ps that F19's 1.0 layout lost from placement
+  to global routing. The grade's hold slack at FF is +9.5 ps (K6), like
+  1.0's +9.3 ps, and its worst setup path is a lane multiplier at +31.3 ps.
+* The ECO's inverter ``eco_root_mask_copy_inverted`` drives nothing, and its
+  output net has no wire. The sign-off's 275 rerouted nets are the 247 wired
+  touched nets and 28 others that the router moved, which
+  ``runs/eco_root_mask.rst`` lists with what was and was not determined.
