@@ -1,5 +1,5 @@
-CI time (C0 to C9, T1, T2, T3)
-==============================
+CI time (C0 to C10, T1, T2, T3)
+===============================
 
 Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
 HOME and an empty build folder, pinned to 8 of the machine's 15 cores
@@ -326,12 +326,80 @@ or near 1,130 s had the derivative's early sign-off taken the 500 s of the
 the derivative's steps passing was not made, because its placed DEF fails
 the keep-out check.
 
+C10 ran ``.ci/run`` on a clean clone of ``2f8b66b``, with an empty build
+folder and an empty HOME in the machine's own environment, pinned to cores
+7 to 14. The floorplan check now reads the ends of special-net wires flush,
+as the GDS draws them (the M7 straps there end at y = 121.76 um, below the
+keep-out), where it had extended them by half their width, and it checks
+the derivative's detailed placement rather than its global placement. The
+keep-out miss of C9 is gone. An earlier attempt at C10 in a reduced environment had found no kit
+and was stopped a minute before, together with a sign-off of the
+derivative; the load average at C10's start (9.9) still counted them. From
+the twenty-ninth minute on, a sign-off ran on cores 0 to 6. Every step
+passed:
+
+::
+
+   ci: 8 cores of 8, 4 for the function checks, 2 for the 1.0 lane, 2 for the lane of the later levels
+   compact-flow: 10 passed, 0 failed, 0 open
+   compact-equivalence: eqcheck: verdict: EQUIVALENT (exit 0)
+   ci: total 1769 s
+   ci: 15 passed, 0 failed
+
+=============================  ==========  ==========
+step                           C9          C10
+=============================  ==========  ==========
+sources and synthesis          18          30
+function checks                809         1,391
+ECO early sign-off             66          152
+1.0 flow and floorplan         79          112
+reset fan-out                  2           4
+equivalence                    33          53
+early sign-off                 500         852
+derivative early sign-off      not run     714
+ECO function checks            222         344
+grade flow and floorplan       63          98
+grade equivalence              33          49
+derivative flow and floorplan  55, failed  127
+derivative equivalence         not run     62
+grade early sign-off           399         778
+grade function checks          134         281
+total                          924         1,769
+cores used on average          4.9         5.2
+load at start, end             5.5, 10.8   9.9, 7.0
+=============================  ==========  ==========
+
+C10 took 29.5 minutes, over the aim of 20. Its three lanes ended within
+30 s of each other: the 1.0 lane (sources, flow, reset fan-out,
+equivalence, early sign-off and the derivative's early sign-off) at
+1,765 s, the function lane (function checks, then the ECO's early
+sign-off) at 1,573 s, and the lane of the later levels at 1,769 s. What
+takes the time:
+
+* The three early sign-offs, 2,344 s on 2 cores each. In each, the
+  exceptions check sets the time (849, 710 and 776 s), and the constraint
+  and sdc checks end within 2 s of it.
+* The function checks of level ``prach``, 1,391 s on 4 cores, of which the
+  mutants take 1,388 s, the bench 531 s and the coverage 536 s.
+
+Every step of C10 took 1.5 to 2 times its C9 time, although C10 used 5.2
+of its 8 cores on average (9,032 s of CPU over 1,769 s) against 4.9 in C9,
+so the cores ran slower per step rather than idling. Two causes are
+possible and neither was measured: the load that the stopped runs left at
+the start, and the derivative's early sign-off, which runs beside the two
+others for 714 s. The ECO level's early run still ends ``open:
+exceptions`` on the pending row of ``signoff/pending``, which was tried
+again here: the sign-off command still fails the two test-port false paths
+on the unstitched netlist.
+
 Open
 ----
 
 * The early sign-off of E12 (``runs/placement_12.rst``) took 1,719 s with 4
   jobs, against 966 s in C0. The reason for the difference was not looked
   into.
+* CI is over its aim of 20 minutes (C10, 1,769 s); the three early
+  sign-offs and the mutants set the time.
 * Whether the function checks keep to their job count inside the simulator
   builds was not looked at. Single-core probes ran on other cores during
   C0's early sign-off.

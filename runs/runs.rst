@@ -495,6 +495,47 @@ macros over the core.
      - 0
      - 0
      - 59,837 placed cells (grade), die 37,315 um2
+   * - D0
+     - ``6f3a1f8``
+     - derivative: routed in 3,828 sites by 510 rows, placement density
+       0.65; whole sign-off without record rows, own checks
+     - +29.2 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - die 29,971 um2, 66.39% at the floorplan, 3.1% SLVT
+   * - D1
+     - ``6f3a1f8`` (floorplan changed)
+     - derivative: buffer A 2.16 um higher, north pins over the strip;
+       global route, then 94 violations in detailed routing (pins off the
+       track grid); not taken
+     - +19.2 ps (global route)
+     - 0
+     - 
+     - 0
+     - 94
+     - band density 61.2%
+   * - D1b
+     - ``6f3a1f8`` (floorplan changed)
+     - derivative: D1 with the pins on the track grid, global route; not
+       taken
+     - 
+     - 
+     - 
+     - 2 tracks
+     - 
+     - 
+   * - C9
+     - ``6f3a1f8`` (working tree)
+     - CI with the derivative's branch: failed at the derivative's
+       floorplan check (keep-out, two cells and two M7 via shapes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 924 s, 12 of 15 steps passed
 
 Records
 -------
@@ -534,3 +575,6 @@ Records
 * ``runs/grade_closure.rst``: K0 to K6, the closure of the 1.1 GHz grade.
 * ``runs/release_20.rst``: F20, the release run of release 1.2, with the
   grade's worst paths.
+* ``runs/compact_closure.rst``: D0 to D2, the closure of the area-recovery
+  derivative, with its first global placement, the attempt D1 and the
+  closed layout's worst paths.
