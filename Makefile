@@ -64,7 +64,7 @@ synth: setup
 
 # A level with an outline of its own names its script as FLOORPLAN_SCRIPT.
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-FLOORPLAN_INPUTS = $(NETLIST) $(MEMORIES) $(FLOORPLAN_SCRIPT) flow/floorplan_netlist.tcl flow/floorplan_objects.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(MEMORIES) $(FLOORPLAN_SCRIPT) flow/floorplan_netlist.tcl flow/read_views.tcl flow/floorplan_objects.tcl \
   flow/libraries.tcl $(wildcard flow/scan_replace.tcl) $(if $(PIN_DEF),$(PIN_DEF) flow/pins_from_def.tcl)
 floorplan: synth
 	$(call stage,floorplan,$(LAYOUT)/floorplan.odb,$(FLOORPLAN_INPUTS),$(PNR) $(FLOORPLAN_SCRIPT))

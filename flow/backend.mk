@@ -68,7 +68,7 @@ views: views_ss views_tt views_ff views_shift_ss views_shift_tt views_shift_ff v
 PICTURE_ROUTED_COMMAND = PICTURE_DEF=$(LAYOUT)/final.def PICTURE=$(LAYOUT)/final.png \
   QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/routed_picture.tcl
 picture-routed: finish
-	$(call stage,picture_routed,$(LAYOUT)/final.png,$(LAYOUT)/final.def flow/routed_picture.tcl,$(PICTURE_ROUTED_COMMAND))
+	$(call stage,picture_routed,$(LAYOUT)/final.png,$(LAYOUT)/final.def flow/routed_picture.tcl flow/read_views.tcl,$(PICTURE_ROUTED_COMMAND))
 
 picture-final: finish
 	$(call stage,picture_final,$(LAYOUT)/final_floorplan.png,$(LAYOUT)/final.def $(PICTURE_INPUTS),$(call picture_command,$(LAYOUT)/final))

@@ -10,12 +10,7 @@ set core_sites 3828
 set core_rows 510
 set core_width [expr {$core_sites * 0.054}]
 set core_height [expr {$core_rows * 0.27}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
+initialize_outline $margin $core_width $core_height
 source flow/floorplan_objects.tcl
 set core_right [expr {[$core xMax] / double($dbu)}]
 set first_row [lindex [$block getRows] 0]
@@ -38,14 +33,7 @@ set buffer_right [expr {$core_right - $halo}]
 set buffer_left [expr {$buffer_right - 4 * $pair_width - 3 * $pair_gap - 0.5}]
 set buffer_a_y [expr {floor(($keepout_bottom - $halo - $macro_height) / 2.16) * 2.16}]
 set buffer_b_y [expr {$core_bottom + $south_strip}]
-foreach banks [list $buffer_a $buffer_b] y [list $buffer_a_y $buffer_b_y] {
-  set x $buffer_left
-  for {set pair 0} {$pair < 4} {incr pair} {
-    set x [place [dict get $banks [expr {2 * $pair}]] $x $y MY]
-    set x [place [dict get $banks [expr {2 * $pair + 1}]] [expr {$x + $pair_channel}] $y R0]
-    set x [expr {$x + $pair_gap}]
-  }
-}
+place_energy_rows $buffer_left $buffer_a_y $buffer_b_y $pair_channel $pair_gap
 set buffer_left [expr {[[[$block findInst [dict get $buffer_a 0]] getBBox] xMin] / double($dbu)}]
 
 # sample and replica stores

@@ -109,6 +109,21 @@ set narrow_width [expr {[$narrow_master getWidth] / double($dbu)}]
 set macro_height [expr {max([$wide_master getHeight], [$narrow_master getHeight]) / double($dbu)}]
 set halo 1.08
 
+# energy rows
+# Each buffer is a row of four facing pairs from left, banks in root order
+# from the west: the even bank mirrored (MY), the pair channel, the odd bank,
+# then the gap to the next pair.
+proc place_energy_rows {left buffer_a_y buffer_b_y pair_channel pair_gap} {
+  foreach banks [list $::buffer_a $::buffer_b] y [list $buffer_a_y $buffer_b_y] {
+    set x $left
+    for {set pair 0} {$pair < 4} {incr pair} {
+      set x [place [dict get $banks [expr {2 * $pair}]] $x $y MY]
+      set x [place [dict get $banks [expr {2 * $pair + 1}]] [expr {$x + $pair_channel}] $y R0]
+      set x [expr {$x + $pair_gap}]
+    }
+  }
+}
+
 # ports by interface
 proc ports {patterns} {
   set names {}

@@ -1,13 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 
-source $::env(MEMORIES)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $memory_lefs {
-  read_lef $lef
-}
+source flow/read_views.tcl
 read_def $::env(PICTURE_DEF)
 
 # signal wires over the cells
