@@ -488,8 +488,9 @@ planned.
        511 rows and a die of 210.98 x 142.29 um, 30,020 um2, over the goal.
      - The outline is stated in sites and rows: 3,828 sites by 510 rows,
        a die of 211.032 x 142.02 um, 29,971 um2.
-     - ``die_area_um2`` in the derivative's whole sign-off (D0), and the
-       floorplan check's outline item
+     - ``die_area_um2`` = 29,971 in the derivative's sign-off (D0, the
+       record run D2 and the release run F21), and the floorplan check's
+       outline item
    * - R18
      - low
      - The 53% starting utilization cannot hold in a 30,000 um2 slot, and

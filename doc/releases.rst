@@ -12,7 +12,7 @@ release  level              commit       sign-off runs
 1.0      ``prach``          ``867af76``  F17 (closure, ``df82066``), F18 (release)
 1.1      ``prach_eco``      ``87d4982``  N2 (record, ``464c79a``), F19 (release)
 1.2      ``prach_1g1``      ``727d757``  K6 (record, ``a2a2a7a``), F20 (release)
-1.3      ``prach_compact``  pending      pending
+1.3      ``prach_compact``  ``c86c775``  D2 (record, ``beaca15``), F21 (release)
 =======  =================  ===========  ==========================================
 
 Release 1.0
@@ -106,10 +106,35 @@ the 1.0 layout.
 Release 1.3
 -----------
 
-Release 1.3 is the area-recovery derivative, level ``prach_compact``. It
-implements the function of release 1.1 at 1.0 GHz in a die of at most
-30,000 um2, 211.032 x 142.02 um (29,971 um2). Its commit, runs and figures
-are pending.
+Release 1.3 adds the area-recovery derivative, level ``prach_compact``.
+It implements the function of release 1.1 afresh at 1.0 GHz in a die of
+211.032 x 142.02 um (29,971 um2), under the 30,000 um2 of a detector's slot
+on the accelerator, where release 1.0 takes 37,315 um2. The port list, the
+edge of every pin, the pins' order along each edge, the keep-out, the
+clocks, modes, constraints and macros are those of release 1.1.
+
+Release 1.3 is commit ``c86c775``, signed off by its release run F21
+(``runs/release_21.rst``). The derivative's figures were recorded by D2
+(``runs/compact_closure.rst``, commit ``beaca15``).
+
+``make compact-TARGET`` runs the 1.0 stages in ``build/compact`` with the
+derivative's settings (``flow/compact.mk``): the 1.1 reference netlist,
+the floorplan ``flow/compact_floorplan.tcl`` with buffer A below the
+keep-out and both energy rows at the east core edge, a placement density of
+0.65 (``flow/compact_settings.tcl``), the 1.0 pins moved along their edges
+in their order, and a buffer at each input pin whose load lies over 20 um
+away. Every 1.0 default is unchanged, and the 1.0, 1.1 and 1.2 layouts
+rebuild byte for byte. The plan is in the specification's section
+"Area-recovery derivative", its review in the design review's section of
+the same name (R15 to R18, A1 to A7), and its sign-off configuration is
+``signoff/prach_compact.toml``, whose ``[frozen]`` table holds the ports
+and the pin order to those of the 1.1 layout.
+
+The derivative starts at 66.4% utilization at the floorplan, not the 53%
+of the other levels, since the slot sets the outline; its floorplan check
+holds that figure, the outline in sites and rows and the aspect. The band
+between the energy rows came out at 60.5% after the first global
+placement, 0.5 points over the plan.
 
 Known weaknesses
 ----------------

@@ -1284,6 +1284,41 @@ congestion is judged at global route before detailed routing. A path or a
 congestion that the outline cannot close is listed with its figure and the
 change that it would need, and the die goal is not relaxed.
 
+Implementation
+~~~~~~~~~~~~~~
+
+``make compact-TARGET`` runs the 1.0 stages in ``build/compact`` with the
+derivative's settings (``flow/compact.mk``). The synthesis stage has the
+inputs of the 1.1 reference synthesis and takes its netlist. The flow
+changes nothing else: the tree, the hold margin at FF in both modes, the
+router's layers and the ECO stage are those of 1.0, and SLVT comes only
+from synthesis and repair, since the derivative's paths needed no SLVT
+plan. The layout of run D0 (commit ``6f3a1f8``), rebuilt byte for byte in
+D2, is the one signed off (``runs/compact_closure.rst``):
+
+=====================================  ==========================
+item                                   derivative (D0, D2)
+=====================================  ==========================
+region density after global placement  56.5%, 44.4%, 34.3%,
+(front ends, store channel, store       60.5%, 55.9%
+gap, band, strip above A)
+global-route overflow                  3,864 tracks at first, 0
+                                       after repair; tightest spot
+                                       93%
+setup at SS, func                      +38.3 ps (sign-off, D2)
+hold at FF, func and shift             +9.9 ps (sign-off, D2)
+input pins buffered                    4 (``core_rst_n``,
+                                       ``rpt_ready``,
+                                       ``sample_rst_n``,
+                                       ``scan_in[4]``)
+placed cells, SLVT                     59,978, 3.1%
+power                                  122.9 mW (workload, TT)
+=====================================  ==========================
+
+The band was the only region above the 60% of the plan, by 0.5 points.
+Raising buffer A to widen it (run D1) drew more cells into the band and
+lost 6 ps at global route, so the plan's places stand.
+
 Verification
 ------------
 

@@ -170,3 +170,148 @@ that script D0's floorplan comes out unchanged, as D2's rebuild shows. D1b, with
 improved on D0, so the floorplan went back to D0's, whose band density is
 0.5 points over the plan and whose routed setup slack is +29.2 ps.
 
+D2: the rebuild and its sign-off
+--------------------------------
+
+D2 rebuilt the 1.0, 1.1 and derivative layouts from an empty build folder
+at commit ``2f8b66b`` (final DEFs ``bcf91205...``, ``6ac96717...`` and
+``23963a93...``, each as before). Its whole sign-off of
+``signoff/prach_compact.toml`` with ``--record`` was stopped by mistake
+after 490 s, with lock, design, size, structure, equiv, frozen and grid
+passed, and was then run as two parts on the same layout, each with its
+own folder and 7 jobs:
+
+* D2a, the checks that give the recorded figures, with ``--record``
+  (``--only bench,size,placement,routing,sdc,constrained,exceptions,slack,power,record``),
+  which wrote the derivative's 14 rows of ``runs/signoff.csv``;
+* D2b, the checks that D0's whole sign-off had not reached
+  (``--only mutants,gatesim,drc,faults``).
+
+D2a passed every check that it ran:
+
+::
+
+   PASS  placement    4 of 4 items passed, 63 s
+   PASS  size         2 of 2 items passed, 69 s
+   PASS  slack        42 of 42 items passed, 471 s
+   PASS  routing      6 of 6 items passed, 734 s
+   PASS  bench        17 of 17 items passed, 788 s
+   PASS  exceptions   3 of 3 items passed, 1231 s
+   PASS  constrained  19 of 19 items passed, 1232 s
+   PASS  sdc          22 of 22 items passed, 1232 s
+   PASS  power        5 of 5 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_group_cycles=1.9548e+05 synth_cells=54790 die_area_um2=29971 core_area_um2=28464 cell_area_um2=8922.9 wire_length_um=3.258e+05 power_mw=122.88 period_ns=1 setup_slack_ns=0.03825 hold_slack_ns=0.00991 timed_endpoints=41556 exceptions=10 excepted_endpoints=18262 max_delays_ns=21.638
+
+D2b passed its four checks: the bench on the synthesized and final
+netlists (24 of 24 items), the DRC deck on 66 of the die's 330 windows
+with 0 errors beyond the 12 rules that stock blocks break too, the mutants
+with the three survivors of 1.0 and 1.1 (27 of 30 and 20 of 20 caught), and
+the four ROOT_MASK faults, each caught by the bench:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 2330 s
+   PASS  drc          3 of 3 items passed, 2477 s
+   PASS  mutants      2 of 2 items passed, 3016 s
+   PASS  faults       4 of 4 items passed, 795 s
+
+Every check of the derivative has thus passed on D2's layout in D0, D2,
+D2a or D2b, but not in one run; the release run F21 is the whole run.
+
+The sign-off's figures against 1.1 (level ``prach_eco``, F19 and F20):
+
+==============================  ===============  ===============
+figure                          derivative (D2)  1.1 (F20)
+==============================  ===============  ===============
+die                             29,971 um2       37,315 um2
+core                            28,464 um2       35,632 um2
+placed cells                    59,978           59,819
+cell area                       8,922.9 um2      8,931.3 um2
+wire length                     325,800 um       323,532 um
+setup at SS, func               +38.3 ps         +31.5 ps
+hold at FF, func and shift      +9.9 ps          +9.3 ps
+shift setup at SS               +4,926.1 ps      +4,970.9 ps
+power (workload, TT)            122.9 mW         122.8 mW
+synthesized cells               54,790           54,790
+bench_group_cycles              195,479          195,479
+==============================  ===============  ===============
+
+The 1.1 figures are those of F20 (``runs/release_20.rst``) and its rows
+of ``runs/signoff.csv``. The
+sign-off counts utilization as cells and macros over the core, 67.9% for
+the derivative. The wire is 0.7% longer in a core 20% smaller, and the cell
+area 0.1% smaller.
+
+The own checks of the derivative (``make compact-own-checks``) passed on
+D2's layout: the scan flush through all 16 chains (9,742 flip-flops, 1,326
+shift cycles), the four-state check on the patched RTL and the final
+netlist, the reset fan-out, the withdrawn memory in both netlists (its
+planted copy refused), SLVT at 3.1% of 59,978 standard cells, the scan
+balance (longest chain 631 flip-flops, 3.6% over the mean of 608.9), the
+floorplan check with the derivative's targets (10 of 10) and the seven
+checks of the views that ``make compact-views`` builds, each seen to refuse
+its damaged copy. The views' models lie within 5 ps of flat timing at SS,
+TT and FF in both modes; the scan ports' worst differences are +1.81 and
+-2.54 ps for setup and -2.21 and +1.85 ps for hold.
+
+The closed layout's worst paths
+-------------------------------
+
+The paths below are the worst of each mode and check in D2a's timing
+reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), shortened to
+the lines that show where the time goes.
+
+Func setup at SS: a lane's accumulator, +38.3 ps, behind ten full adders
+and the accumulator's carry logic. Its launch and
+capture registers hang on the same lane clock gate:
+
+::
+
+   Startpoint: core.correlator.g_lane[6].u_lane.product_iq[0]$_DFF_P_
+   Endpoint: core.correlator.g_lane[6].u_lane.accumulator_q[24]$_DFF_P_
+     0.2130 ^ core.correlator.g_lane[6].u_lane.product_iq[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     0.3277 ^ core.correlator.g_lane[6].u_lane.product_iq[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     0.4173 v _063588_/SN (FAx1_ASAP7_75t_L)
+     0.8711 v _076677_/CON (FAx1_ASAP7_75t_L)
+     0.9275 v _096009_/Y (OA33x2_ASAP7_75t_L)
+     1.0100 v _101331_/Y (OR3x1_ASAP7_75t_SL)
+     1.1041 ^ core.correlator.g_lane[6].u_lane.accumulator_q[24]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+     1.1830 ^ core.correlator.g_lane[6].u_lane.accumulator_q[24]$_DFF_P_/CLK
+    -0.0300 clock uncertainty, +0.0224 reconvergence pessimism, -0.0331 setup
+     1.1424 data required time
+     0.0383 slack (MET)
+
+Hold at FF, the same path in ``func`` and ``shift``: a sample input into
+its front end's input register, +9.9 ps. The input delay is given at a
+front-end register's clock pin (0.1084 ns), the port's net carries one
+hold buffer, and the capture register's clock arrives 16.9 ps later:
+
+::
+
+   Startpoint: smp_tdata[17] (input port clocked by sample_clk)
+   Endpoint: sample.stream[0].front_end.in_i[1]$_DFFE_PP_
+     0.1084 v input external delay
+     0.1278 v input4134/Y (HB1xp67_ASAP7_75t_R)
+     0.1447 v sample.stream[0].front_end.in_i[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+     0.1253 ^ sample.stream[0].front_end.in_i[1]$_DFFE_PP_/CLK
+     0.0080 clock uncertainty, 0.0015 hold
+     0.0099 slack (MET)
+
+Shift setup at SS: the sample reset to ``smp_tready[2]``, +4,926.1 ps, the
+path that binds shift in 1.0 and 1.1 too. It keeps the port's 4.0 ns
+budget at the 10 ns shift clock:
+
+::
+
+   Startpoint: rs_s.logic_stage2$_DFF_P_
+   Endpoint: smp_tready[2] (output port clocked by sample_clk)
+     0.2177 ^ rs_s.logic_stage2$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     0.3166 v rs_s.logic_stage2$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     0.6169 v rebuffer1727/Y (BUFx3_ASAP7_75t_R)   fanout 12
+     0.9915 ^ output4352/Y (HB1xp67_ASAP7_75t_R)
+     0.9922 ^ smp_tready[2] (out)
+     5.9184 data required time (4.0 ns output budget, 0.3 ns uncertainty)
+     4.9261 slack (MET)
+
+Shift hold at FF is the func path above (+9.9 ps).

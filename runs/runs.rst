@@ -536,6 +536,46 @@ macros over the core.
      - 
      - 
      - 924 s, 12 of 15 steps passed
+   * - D2
+     - ``2f8b66b``
+     - derivative: D0's flow rebuilt from an empty build folder, final DEF
+       byte for byte; own checks passed; sign-off stopped after 490 s
+       (7 checks passed)
+     - +29.2 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - 59,978 cells, 3.1% SLVT
+   * - D2a
+     - ``2f8b66b``
+     - derivative: sign-off of D2 with ``--record``, the checks that give
+       the recorded figures, 9 passed
+     - +38.3 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - die 29,971 um2, 122.9 mW
+   * - D2b
+     - ``2f8b66b``
+     - derivative: sign-off of D2, mutants, gatesim, drc and faults, 4
+       passed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 27 of 30 and 20 of 20 mutants
+   * - C10
+     - ``2f8b66b``
+     - CI with the derivative's branch, 8 cores
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,769 s, 15 of 15 steps passed
 
 Records
 -------
