@@ -290,13 +290,20 @@ function checks of the sign-off command (lock, design, bench, coverage and
 mutants) beside a flow branch, which takes the flow through global
 placement with the floorplan check, the reset fan-out check, the
 equivalence of the stitched netlist to the RTL and the early sign-off on the
-placed layout. The ECO level follows in each branch. Its early sign-off on
-the patched synthesized netlist runs after the function checks, and its
-lock, design and bench checks on the patched copy after the flow steps.
-Once the 1.0 floorplan stands, a third branch runs the 1.1 GHz grade: its
-flow through global placement with the floorplan check, the equivalence of
-that netlist to the patched RTL, the early sign-off on its placed layout,
-and its lock, design and bench checks with core_clk at 0.909 ns.
+placed layout. The ECO level's early sign-off on the patched synthesized
+netlist follows the function checks. A third branch first runs the ECO
+level's lock, design and bench checks on the patched copy. Once the 1.0
+floorplan stands, whose pins the later levels take, it runs the 1.1 GHz
+grade's flow through global placement with the floorplan check and the
+equivalence of that netlist to the patched RTL, then the derivative's flow
+through detailed placement with its own floorplan check and the
+equivalence of its placed netlist to the patched RTL, and last the grade's
+early sign-off and its lock, design and bench checks with core_clk at
+0.909 ns. The derivative's early sign-off on its placed layout ends the
+flow branch, whose cores are free by then. The derivative's lock, design
+and bench checks have the inputs of the ECO level's (the same patched RTL,
+bench, model, design description and lock), so CI runs them once, as the
+ECO level's.
 
 The branches share ``CI_CORES`` cores, which defaults to the count that
 ``nproc`` gives, at most 8. Half of them go to the function checks, which

@@ -207,3 +207,24 @@ Known weaknesses
   output net has no wire. The sign-off's 275 rerouted nets are the 247 wired
   touched nets and 28 others that the router moved, which
   ``runs/eco_root_mask.rst`` lists with what was and was not determined.
+* The derivative's band between the energy rows held 60.5% of its free
+  area after the first global placement (D0), 0.5 points over the plan's
+  60%. Raising buffer A by one 2.16 um step (D1) drew more cells into the
+  band (61.2%) and lost 6 ps at global route, so the plan's places stand.
+  The 4.86 um gap between the store columns and the energy rows is the most
+  crowded region at global route (mean 0.43, 9.2% of its gcells over 0.8 of
+  their tracks), and the global router needed its repair passes there:
+  3,864 tracks of first-route overflow became 0.
+* The derivative's figures were recorded by D2 in two partial runs (D2a
+  with the recorded checks, D2b with gatesim, drc, mutants and faults),
+  after its whole run was stopped by mistake; the whole run on that layout
+  is the release run F21.
+* The derivative's IR-drop estimate before the grid was built put the
+  worst drop on VSS (about 15 mV, 2.4%) over the easternmost banks, where
+  M8 straps are fed from one end. The sign-off read 9.5 mV (1.35%) on VSS
+  and 12.5 mV (1.78%) on VDD, worst at buffer B's easternmost bank (F21).
+  Why the estimate missed the VDD spot was not analysed.
+* CI took 29.5 minutes in C10 on 8 cores, over its aim of 20. The three
+  early sign-offs (their exceptions checks) and the mutants of the function
+  checks set the time, and every step took 1.5 to 2 times its C9 time for
+  reasons that were not measured (``runs/ci_time.rst``).

@@ -1313,7 +1313,17 @@ input pins buffered                    4 (``core_rst_n``,
                                        ``scan_in[4]``)
 placed cells, SLVT                     59,978, 3.1%
 power                                  122.9 mW (workload, TT)
+static IR drop                         1.78% (12.5 mV) on VDD,
+                                       1.35% (9.5 mV) on VSS
+                                       (sign-off, F21)
 =====================================  ==========================
+
+The worst IR drop lies at buffer B's easternmost bank on VDD (x 203 um,
+y 25 um) and at its fifth bank on VSS, against 1.40% in 1.1. The estimate
+before the grid was built had put the worst drop on VSS at about 15 mV
+(2.4%) over the easternmost banks of both rows; the sign-off reads less
+there and more on VDD at buffer B. The cause of the difference was not
+analysed, and both rails stay under the 3% limit.
 
 The band was the only region above the 60% of the plan, by 0.5 points.
 Raising buffer A to widen it (run D1) drew more cells into the band and

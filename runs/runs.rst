@@ -576,6 +576,17 @@ macros over the core.
      - 
      - 
      - 1,769 s, 15 of 15 steps passed
+   * - F21
+     - ``c86c775``
+     - release 1.3: make signoff from a clean checkout with --release,
+       SIGNOFF PASS at prach, prach_eco, prach_1g1 and prach_compact, own
+       checks passed on all four
+     - +38.3 ps (derivative); the others as F20
+     - 0
+     - +9.9 ps (derivative)
+     - 0
+     - 0
+     - 59,978 placed cells (derivative), die 29,971 um2
 
 Records
 -------
@@ -618,3 +629,5 @@ Records
 * ``runs/compact_closure.rst``: D0 to D2, the closure of the area-recovery
   derivative, with its first global placement, the attempt D1 and the
   closed layout's worst paths.
+* ``runs/release_21.rst``: F21, the release run of release 1.3, with the
+  derivative against 1.1.
