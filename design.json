@@ -22,6 +22,7 @@
     "rtl/prach_registers.sv",
     "rtl/prach_replica_store.sv",
     "rtl/prach_report.sv",
+    "rtl/prach_reset_hold.sv",
     "rtl/prach_reset_sync.sv",
     "rtl/prach_sample.sv",
     "rtl/prach_sample_control.sv",

@@ -1,8 +1,7 @@
 diff --git a/rtl/prach.sv b/rtl/prach.sv
-index cde0240..a290407 100644
 --- a/rtl/prach.sv
 +++ b/rtl/prach.sv
-@@ -59,6 +59,7 @@ module prach #(
+@@ -64,6 +64,7 @@
    logic [15:0]       cfg_th_noise;
    logic [15:0]       cfg_th_det;
    logic [31:0]       cfg_det_floor;
@@ -10,7 +9,7 @@ index cde0240..a290407 100644
  
    logic              core_running;
    logic              sample_running;
-@@ -202,6 +203,7 @@ module prach #(
+@@ -247,6 +248,7 @@
      .cfg_th_noise     (cfg_th_noise),
      .cfg_th_det       (cfg_th_det),
      .cfg_det_floor    (cfg_det_floor),
@@ -18,7 +17,7 @@ index cde0240..a290407 100644
      .running          (core_running),
      .root_request     (root_request),
      .root_address     (root_address),
-@@ -248,6 +250,7 @@ module prach #(
+@@ -294,6 +296,7 @@
      .cfg_th_noise     (cfg_th_noise),
      .cfg_th_det       (cfg_th_det),
      .cfg_det_floor    (cfg_det_floor),
@@ -27,10 +26,9 @@ index cde0240..a290407 100644
      .sample_running   (sample_running),
      .root_request     (root_request),
 diff --git a/rtl/prach_core.sv b/rtl/prach_core.sv
-index 6d0491e..7d6325c 100644
 --- a/rtl/prach_core.sv
 +++ b/rtl/prach_core.sv
-@@ -21,6 +21,7 @@ module prach_core #(
+@@ -22,6 +22,7 @@
    input  logic [15:0]      cfg_th_noise,
    input  logic [15:0]      cfg_th_det,
    input  logic [31:0]      cfg_det_floor,
@@ -38,7 +36,7 @@ index 6d0491e..7d6325c 100644
    output logic             running,
    input  logic             root_request,
    input  logic [8:0]       root_address,
-@@ -40,6 +41,7 @@ module prach_core #(
+@@ -41,6 +42,7 @@
    logic [2:0]       reps;
    logic [2:0]       groups;
    logic [3:0]       roots;
@@ -46,7 +44,7 @@ index 6d0491e..7d6325c 100644
    logic [7:0]       cp_len;
    logic [3:0]       streams;
    logic [3:0]       scale;
-@@ -114,11 +116,13 @@ module prach_core #(
+@@ -115,11 +117,13 @@
      .cfg_th_noise   (cfg_th_noise),
      .cfg_th_det     (cfg_th_det),
      .cfg_det_floor  (cfg_det_floor),
@@ -60,7 +58,7 @@ index 6d0491e..7d6325c 100644
      .cp_len         (cp_len),
      .streams        (streams),
      .scale          (scale),
-@@ -234,6 +238,7 @@ module prach_core #(
+@@ -235,6 +239,7 @@
      .rst            (rst),
      .scan_en        (scan_en),
      .roots          (roots),
@@ -69,10 +67,9 @@ index 6d0491e..7d6325c 100644
      .zones          (zones),
      .th_noise       (th_noise),
 diff --git a/rtl/prach_core_control.sv b/rtl/prach_core_control.sv
-index 894dc95..3d0e8b2 100644
 --- a/rtl/prach_core_control.sv
 +++ b/rtl/prach_core_control.sv
-@@ -15,12 +15,14 @@ module prach_core_control (
+@@ -15,12 +15,14 @@
    input  logic [15:0] cfg_th_noise,
    input  logic [15:0] cfg_th_det,
    input  logic [31:0] cfg_det_floor,
@@ -87,7 +84,7 @@ index 894dc95..3d0e8b2 100644
    output logic [7:0]  cp_len,
    output logic [3:0]  streams,
    output logic [3:0]  scale,
-@@ -150,6 +152,7 @@ module prach_core_control (
+@@ -150,6 +152,7 @@
        th_noise <= cfg_th_noise;
        th_det <= cfg_th_det;
        det_floor <= cfg_det_floor;
@@ -96,10 +93,9 @@ index 894dc95..3d0e8b2 100644
    end
  
 diff --git a/rtl/prach_peak.sv b/rtl/prach_peak.sv
-index 5797aef..3eb440c 100644
 --- a/rtl/prach_peak.sv
 +++ b/rtl/prach_peak.sv
-@@ -4,6 +4,7 @@ module prach_peak (
+@@ -4,6 +4,7 @@
    input  logic        scan_en,
  
    input  logic [3:0]  roots,
@@ -107,7 +103,7 @@ index 5797aef..3eb440c 100644
    input  logic [8:0]  zone_len,
    input  logic [6:0]  zones,
    input  logic [15:0] th_noise,
-@@ -84,6 +85,7 @@ module prach_peak (
+@@ -90,6 +91,7 @@
    logic        product_above_floor;
    logic [41:0] product;
    logic        detect;
@@ -115,7 +111,7 @@ index 5797aef..3eb440c 100644
  
    logic [41:0] sum_total;
    logic [41:0] sum_noise;
-@@ -309,8 +311,14 @@ module prach_peak (
+@@ -326,8 +328,14 @@
    // third stage: detection rule
    // both tests grow with the energy, so testing every lag of the zone and
    // keeping the OR gives the decision on zmax without waiting for the maximum.
@@ -132,10 +128,9 @@ index 5797aef..3eb440c 100644
      end
    end
 diff --git a/rtl/prach_registers.sv b/rtl/prach_registers.sv
-index dc32a61..40032cd 100644
 --- a/rtl/prach_registers.sv
 +++ b/rtl/prach_registers.sv
-@@ -30,6 +30,7 @@ module prach_registers #(
+@@ -31,6 +31,7 @@
    output logic [15:0] cfg_th_noise,
    output logic [15:0] cfg_th_det,
    output logic [31:0] cfg_det_floor,
@@ -143,7 +138,7 @@ index dc32a61..40032cd 100644
  
    input  logic        core_running,
    input  logic        sample_running,
-@@ -80,6 +81,8 @@ module prach_registers #(
+@@ -81,6 +82,8 @@
    logic [3:0]  taken_index;
    logic        taken_mapped;
    logic        taken_word;
@@ -152,7 +147,7 @@ index dc32a61..40032cd 100644
  
    logic        core_running_seen;
    logic        sample_running_seen;
-@@ -106,17 +109,24 @@ module prach_registers #(
+@@ -107,17 +110,24 @@
    logic        refused;
    logic        first_write;
    logic        accepted;
@@ -179,7 +174,7 @@ index dc32a61..40032cd 100644
        taken_word <= (hsize == 3'b010);
      end
    end
-@@ -209,6 +219,7 @@ module prach_registers #(
+@@ -212,6 +222,7 @@
    assign first_write = (state == FIRST) & taken & ~rst & ~decode_error & taken_write
                       & (taken_index != AddressRootDataHi);
    assign accepted = first_write & ~refused;
@@ -187,7 +182,7 @@ index dc32a61..40032cd 100644
  
    // root write handshake
    assign root_start = (state == FIRST) & taken & ~rst & ~decode_error & taken_write
-@@ -334,6 +345,7 @@ module prach_registers #(
+@@ -337,6 +348,7 @@
        cfg_th_noise <= 16'h0200;
        cfg_th_det <= 16'h0a00;
        cfg_det_floor <= 32'd1;
@@ -195,7 +190,7 @@ index dc32a61..40032cd 100644
        root_address <= 9'd0;
        root_data_low <= 32'd0;
        root_data_high <= 32'd0;
-@@ -350,7 +362,9 @@ module prach_registers #(
+@@ -353,7 +365,9 @@
              cfg_cp_len <= hwdata[23:16];
            end
            AddressStreams: begin
@@ -206,7 +201,7 @@ index dc32a61..40032cd 100644
            end
            AddressFreq: begin
              cfg_freq <= hwdata[15:0];
-@@ -384,6 +398,9 @@ module prach_registers #(
+@@ -387,6 +401,9 @@
        if (root_done & ~root_error_sample) begin
          root_data_high <= root_held_high;
        end
@@ -216,7 +211,7 @@ index dc32a61..40032cd 100644
      end
    end
  
-@@ -425,6 +442,9 @@ module prach_registers #(
+@@ -428,6 +445,9 @@
        AddressDropped: hrdata = dropped;
        AddressLanes: hrdata[7:0] = 8'(LANES);
      endcase

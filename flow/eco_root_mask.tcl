@@ -203,6 +203,8 @@ foreach iterm [$reset_inverted getITerms] {
     }
   }
 }
+# the gate after the synchronizer can read it on two pins
+set reset [lsort -unique $reset]
 if {[llength $reset] != 1} {
   error "eco: the fabric reset of the registers is not one net ([llength $reset])"
 }

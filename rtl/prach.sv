@@ -45,6 +45,11 @@ module prach #(
   logic              fabric_reset_fabric;
   logic              core_reset_fabric;
   logic              sample_reset_fabric;
+  logic              sample_reset_core_until_sample;
+  logic              core_reset_core_until_sample;
+  logic              fabric_reset_core_until_fabric;
+  logic              core_reset_core_until_fabric;
+  logic              fabric_reset_fabric_until_sample;
 
   logic              enable;
   logic [2:0]        cfg_reps;
@@ -142,6 +147,45 @@ module prach #(
     .rst      (sample_reset_fabric)
   );
 
+  // reset holds
+  // a short pulse can release the fast domain's half of a crossing before
+  // the slow domain's half has entered reset, so the fast half stays in
+  // reset until the slow domain's reset of the same pin has come and gone
+  prach_reset_hold hc_s (
+    .clk        (core_clk),
+    .rst        (sample_reset_core),
+    .watched_rst(sample_reset_sample),
+    .held_rst   (sample_reset_core_until_sample)
+  );
+
+  prach_reset_hold hc_c (
+    .clk        (core_clk),
+    .rst        (core_reset_core),
+    .watched_rst(core_reset_sample),
+    .held_rst   (core_reset_core_until_sample)
+  );
+
+  prach_reset_hold hc_h (
+    .clk        (core_clk),
+    .rst        (fabric_reset_core),
+    .watched_rst(fabric_reset_fabric),
+    .held_rst   (fabric_reset_core_until_fabric)
+  );
+
+  prach_reset_hold hc_f (
+    .clk        (core_clk),
+    .rst        (core_reset_core),
+    .watched_rst(core_reset_fabric),
+    .held_rst   (core_reset_core_until_fabric)
+  );
+
+  prach_reset_hold hh_s (
+    .clk        (hclk),
+    .rst        (fabric_reset_fabric),
+    .watched_rst(fabric_reset_sample),
+    .held_rst   (fabric_reset_fabric_until_sample)
+  );
+
   // sample domain
   assign smp_tready = {4{~sample_reset_sample & ~core_reset_sample}};
 
@@ -171,7 +215,7 @@ module prach #(
       .write     (fifo_write[s]),
       .write_data(fifo_write_data[s]),
       .read_clk  (core_clk),
-      .read_rst  (core_reset_core | sample_reset_core),
+      .read_rst  (core_reset_core_until_sample | sample_reset_core_until_sample),
       .pop       (fifo_pop[s]),
       .empty     (fifo_empty[s]),
       .head      (fifo_head[s])
@@ -185,7 +229,8 @@ module prach #(
     .clk              (core_clk),
     .rst              (core_reset_core),
     .sample_rst       (sample_reset_core),
-    .fabric_rst       (fabric_reset_core),
+    .fabric_rst       (fabric_reset_core_until_fabric),
+    .handshake_rst    (core_reset_core_until_fabric),
     .scan_en          (scan_en),
     .fifo_empty       (fifo_empty),
     .fifo_data        (fifo_head),
@@ -225,6 +270,7 @@ module prach #(
     .rst              (fabric_reset_fabric),
     .core_rst         (core_reset_fabric),
     .sample_rst       (sample_reset_fabric),
+    .fabric_held_rst  (fabric_reset_fabric_until_sample),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),

@@ -5,6 +5,7 @@ module prach_core #(
   input  logic             rst,
   input  logic             sample_rst,
   input  logic             fabric_rst,
+  input  logic             handshake_rst,
   input  logic             scan_en,
   input  logic [3:0]       fifo_empty,
   input  logic [3:0][32:0] fifo_data,
@@ -268,7 +269,7 @@ module prach_core #(
 
   prach_core_handshake handshake (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (handshake_rst),
     .fabric_rst       (fabric_rst),
     .running          (running),
     .enable_seen      (enable_seen),

@@ -40,12 +40,18 @@ module prach_peak (
   localparam logic [1:0] PHASE_NOISE = 2'd1;
   localparam logic [1:0] PHASE_ZONE = 2'd2;
 
+  // the front end delays the signal by 3.22 decimated samples against the
+  // flagged sample, so a preamble without delay peaks at lag 3
+  localparam logic [7:0] FRONT_END_DELAY = 8'd3;
+
   logic        peak_clk;
 
   state_t      state;
   logic [8:0]  count;
   logic [8:0]  zone_step;
   logic [6:0]  zone;
+  logic [7:0]  zone_base;
+  logic [7:0]  zone_base_next;
   logic [2:0]  root;
   logic        held_buffer;
   logic [5:0]  index;
@@ -181,12 +187,16 @@ module prach_peak (
           count <= count + 9'd1;
           if (count == 9'd263) begin
             state <= ZONE;
-            count <= 9'd0;
+            count <= {1'b0, FRONT_END_DELAY};
           end
         end
         ZONE: begin
+          // the next zone's first lag is loaded in the idle cycles before the
+          // decision, which keeps the retire term off the lag counter
           if (reading) begin
             count <= count + 9'd1;
+          end else begin
+            count <= {1'b0, zone_base_next};
           end
           if (retire && zone == zones - 7'd1) begin
             count <= 9'd0;
@@ -212,6 +222,11 @@ module prach_peak (
   end
 
   // zone sequence
+  // preamble v is its root advanced by v cyclic shifts and peaks
+  // v * ZONE_LEN lags before it, so each zone starts ZONE_LEN lags below
+  // the previous one, wrapping at 256
+  assign zone_base_next = zone_base - zone_len[7:0];
+
   always_ff @(posedge peak_clk) begin
     if (state == IDLE) begin
       held_buffer <= take_buffer;
@@ -221,10 +236,12 @@ module prach_peak (
     if (state == NOISE) begin
       zone_step <= 9'd0;
       zone <= 7'd0;
+      zone_base <= FRONT_END_DELAY;
     end else if (decision) begin
       if (retire) begin
         zone_step <= 9'd0;
         zone <= (zone == zones - 7'd1) ? 7'd0 : zone + 7'd1;
+        zone_base <= zone_base_next;
         index <= index + 6'd1;
         detections <= detections + {7'd0, push_detection};
       end

@@ -5,6 +5,7 @@ module prach_registers #(
   input  logic        rst,
   input  logic        core_rst,
   input  logic        sample_rst,
+  input  logic        fabric_held_rst,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -123,7 +124,9 @@ module prach_registers #(
 
   // crossings into hclk
   // the running bits reset to 1, so writes are refused after a fabric reset
-  // until the true states have passed the synchronizers
+  // until the true states have passed the synchronizers. The sample one is
+  // held at 1 until the fabric reset has also passed through the sample
+  // domain's ENABLE synchronizer.
   prach_sync #(
     .RESET_VALUE(1'b1)
   ) core_running_sync (
@@ -137,7 +140,7 @@ module prach_registers #(
     .RESET_VALUE(1'b1)
   ) sample_running_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(fabric_held_rst),
     .d  (sample_running),
     .q  (sample_running_seen)
   );

@@ -52,7 +52,9 @@ module prach_sample_fifo (
 
   // read side
   assign read_next = read_pointer + 4'd1;
-  assign empty = (write_gray_seen == read_gray);
+  // the reset term keeps an entry from before a sample reset from being
+  // popped in the first cycle of the reset, before the pointers clear
+  assign empty = (write_gray_seen == read_gray) | read_rst;
   // the head entry is read across the clock domains; the pointers keep it
   // unchanged from its write until it is popped
   assign head = entries[read_pointer[2:0]];

@@ -47,7 +47,14 @@ reason = "the slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so onl
 [[crossing]]
 scheme = "synchroniser"
 from = ["core.control.running", "core.handshake.count_acknowledge", "core.handshake.root_acknowledge", "registers.count_request", "registers.enable", "registers.root_request", "sample.control.running", "stream[*].fifo.read_gray", "stream[*].fifo.write_gray"]
-reason = "RUNNING, ENABLE and the handshake levels, and the FIFOs' Gray pointers, enter each domain through a two-flop synchronizer"
+gated_by = ["hc_c.waiting", "hc_f.waiting", "hc_h.waiting", "hc_s.waiting", "hh_s.waiting"]
+reason = "RUNNING, ENABLE and the handshake levels, and the FIFOs' Gray pointers, enter each domain through a two-flop synchronizer, whose clear the reset holds extend on the core side and for SAMPLE_RUNNING"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rh_c.logic_stage2", "rh_h.logic_stage2", "rs_c.logic_stage2", "rs_h.logic_stage2", "rs_s.logic_stage2"]
+to = ["hc_c.watched_sync.stage1", "hc_f.watched_sync.stage1", "hc_h.watched_sync.stage1", "hc_s.watched_sync.stage1", "hh_s.watched_sync.stage1"]
+reason = "each reset hold watches the synchronized reset of the same pin in the slower domain through a two-flop synchronizer without a reset"
 
 [[crossing]]
 scheme = "reset"

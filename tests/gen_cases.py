@@ -21,6 +21,9 @@ ROOT_U = (1, 138, 2, 137, 3, 136, 4, 135)
 # counted from the flagged sample (cic centre 10.5, fir centre 7 outputs back)
 CHAIN_ADVANCE = 51.5
 
+# zone 0 starts at lag 3, where a preamble that arrives with the flagged sample peaks
+ZONE_BASE = 3
+
 CIC_KERNEL = np.convolve(np.convolve(np.ones(8, np.int64), np.ones(8, np.int64)),
                          np.ones(8, np.int64))
 FIR_TAPS = np.array([-169, 20, 916, 28, -3081, -720, 10522, 17736, 10522, -720,
@@ -39,12 +42,14 @@ def sat(x, bits):
     return np.clip(x, lo, hi)
 
 
-def zc_replica(u):
+# TS 38.211, 6.3.3.1: preamble v of root u is x_u((n + C_v) mod 139) with C_v = v * N_CS, and its DFT goes onto the
+# 139 subcarriers around DC of a symbol of the given length
+def zc_replica(u, cyclic_shift=0, length=GRID):
     n = np.arange(ZC_LEN)
-    sequence = np.exp(-1j * np.pi * u * n * (n + 1) / ZC_LEN)
+    sequence = np.exp(-1j * np.pi * u * n * (n + 1) / ZC_LEN)[(n + cyclic_shift) % ZC_LEN]
     spectrum = np.fft.fft(sequence)
-    grid = np.zeros(GRID, complex)
-    grid[(np.arange(ZC_LEN) - ZC_LEN // 2) % GRID] = spectrum
+    grid = np.zeros(length, complex)
+    grid[(np.arange(ZC_LEN) - ZC_LEN // 2) % length] = spectrum
     waveform = np.fft.ifft(grid)
     return waveform / np.sqrt(np.mean(np.abs(waveform) ** 2))
 
@@ -52,20 +57,20 @@ def zc_replica(u):
 REPLICA = [zc_replica(u) for u in ROOT_U]
 
 
-def quantized_replica(root):
-    waveform = REPLICA[root]
+def quantize(waveform):
     peak = max(np.max(np.abs(waveform.real)), np.max(np.abs(waveform.imag)))
     scaled = waveform * (120.0 / peak)
     return np.round(scaled.real).astype(np.int64), np.round(scaled.imag).astype(np.int64)
 
 
-ZI, ZQ = zip(*(quantized_replica(r) for r in range(len(ROOT_U))))
+ZI, ZQ = zip(*(quantize(REPLICA[r]) for r in range(len(ROOT_U))))
 
 
+# a preamble placed so that its correlation with its root peaks on the given lag
 @dataclass
 class Preamble:
     root: int
-    shift: int
+    lag: int
     rms: float
     phase: tuple = (0.0, 1.3, 2.6, 3.9)
     gain: tuple = (1.0, 0.8, 0.6, 0.9)
@@ -85,6 +90,21 @@ class Wave:
     seed: int = 1
 
 
+# one symbol made at the input rate, preamble v of ZC root u with C_v = cyclic_shift, received after a round trip of
+# delay input samples
+@dataclass
+class Symbol:
+    name: str
+    u: int
+    cyclic_shift: int
+    delay: int
+    rms: float
+    noise_rms: float = 0.0
+    seed: int = 1
+    phase: tuple = (0.0, 1.3, 2.6, 3.9)
+    gain: tuple = (1.0, 0.8, 0.6, 0.9)
+
+
 @dataclass
 class Config:
     name: str
@@ -102,6 +122,7 @@ class Config:
     det_floor: int = 1000
     freq: int = 0
     replica: int = None
+    root_u: tuple = ()
     first_sample: bool = False
     expect: dict = field(default_factory=dict)
 
@@ -135,7 +156,7 @@ def build_wave(wave):
         decimated = np.zeros(dec_len, complex)
         for p in wave.preambles:
             gain = p.rms * p.gain[stream] * np.exp(1j * p.phase[stream])
-            decimated += gain * REPLICA[p.root][(tau - p.shift) % GRID]
+            decimated += gain * REPLICA[p.root][(tau - p.lag) % GRID]
         if wave.noise_rms:
             noise = rng.normal(size=dec_len) + 1j * rng.normal(size=dec_len)
             decimated += noise * wave.noise_rms / np.sqrt(2)
@@ -151,6 +172,25 @@ def build_wave(wave):
         if wave.freq:
             t = np.arange(length)
             samples = samples * np.exp(2j * np.pi * wave.freq * t / 65536.0)
+        streams_i.append(sat(np.round(samples.real).astype(np.int64), 16))
+        streams_q.append(sat(np.round(samples.imag).astype(np.int64), 16))
+    return np.array(streams_i), np.array(streams_q)
+
+
+def build_symbol(symbol):
+    rng = np.random.default_rng(symbol.seed)
+    length = GRID * UP
+    waveform = zc_replica(symbol.u, symbol.cyclic_shift, length) * symbol.rms
+
+    # played from the flagged sample, which is the first of the cyclic prefix
+    t = np.arange(length)
+    received = waveform[(t - CP_LEN * UP - symbol.delay) % length]
+    streams_i, streams_q = [], []
+    for stream in range(4):
+        samples = received * symbol.gain[stream] * np.exp(1j * symbol.phase[stream])
+        if symbol.noise_rms:
+            noise = rng.normal(size=length) + 1j * rng.normal(size=length)
+            samples = samples + noise * symbol.noise_rms / np.sqrt(2)
         streams_i.append(sat(np.round(samples.real).astype(np.int64), 16))
         streams_q.append(sat(np.round(samples.imag).astype(np.int64), 16))
     return np.array(streams_i), np.array(streams_q)
@@ -177,16 +217,21 @@ def front_end(xi, xq, count, freq, phase0):
     return decimated
 
 
-def correlate(xi8, xq8, root, replica=None):
+def replica_of(cfg, root):
+    if cfg.replica is not None:
+        constant = np.full(GRID, cfg.replica, np.int64)
+        return constant, constant
+    if root < len(cfg.root_u):
+        return quantize(zc_replica(cfg.root_u[root]))
+    return ZI[root], ZQ[root]
+
+
+def correlate(xi8, xq8, replica):
     lag = np.arange(GRID)[:, None]
     n = np.arange(GRID)[None, :]
     m = (n - lag) % GRID
-    if replica is None:
-        zi = ZI[root][m]
-        zq = ZQ[root][m]
-    else:
-        zi = np.full((GRID, GRID), replica, np.int64)
-        zq = zi
+    zi = replica[0][m]
+    zq = replica[1][m]
     ci = (zi * xi8[None, :] + zq * xq8[None, :]).sum(axis=1)
     cq = (zi * xq8[None, :] - zq * xi8[None, :]).sum(axis=1)
     return (ci >> 8) ** 2 + (cq >> 8) ** 2
@@ -215,7 +260,7 @@ def energies(cfg, wi, wq, phase0):
             xi8 = sat(bank_i >> cfg.scale, 8)
             xq8 = sat(bank_q >> cfg.scale, 8)
             for root in range(cfg.roots):
-                e = correlate(xi8, xq8, root, cfg.replica)
+                e = correlate(xi8, xq8, replica_of(cfg, root))
                 if first:
                     buffer[root] = [int(v) for v in e]
                 else:
@@ -234,7 +279,7 @@ def peaks(cfg, buffer):
         if n_n == 0:
             s_n, n_n = total, 256
         for zone in range(cfg.zones):
-            lags = e[zone * cfg.zone_len:(zone + 1) * cfg.zone_len]
+            lags = [e[(ZONE_BASE - zone * cfg.zone_len + j) % GRID] for j in range(cfg.zone_len)]
             zmax = max(lags)
             offset = lags.index(zmax)
             margin = (zmax * n_n * 256) / max(cfg.th_det * s_n, 1)
@@ -255,7 +300,7 @@ def check_first_sample(cfg):
             x[component][0] = value
             buffer = np.zeros((cfg.roots, GRID), object)
             for root in range(cfg.roots):
-                buffer[root] = [int(v) for v in correlate(x[0], x[1], root, cfg.replica)]
+                buffer[root] = [int(v) for v in correlate(x[0], x[1], replica_of(cfg, root))]
             assert peaks(cfg, buffer), f"{cfg.name}: a first sample of {value} on {'IQ'[component]} reports nothing"
 
 
@@ -268,20 +313,30 @@ def write_hex(path, words, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
+def replica_words(zi, zq):
+    words = []
+    for w in range(WORDS_PER_ROOT):
+        word = 0
+        for i in range(4):
+            sample = ((int(zi[4 * w + i]) & 0xFF) << 8) | (int(zq[4 * w + i]) & 0xFF)
+            word |= sample << (16 * i)
+        words.append(word)
+    return words
+
+
 def write_roots():
     words = []
     for root in range(len(ROOT_U)):
-        for w in range(WORDS_PER_ROOT):
-            word = 0
-            for i in range(4):
-                sample = ((int(ZI[root][4 * w + i]) & 0xFF) << 8) | (int(ZQ[root][4 * w + i]) & 0xFF)
-                word |= sample << (16 * i)
-            words.append(word)
+        words += replica_words(ZI[root], ZQ[root])
     write_hex(CASES / "roots.hex", words, 16)
 
 
+def write_replica(u):
+    write_hex(CASES / f"root{u}.hex", replica_words(*quantize(zc_replica(u))), 16)
+
+
 def write_wave(wave):
-    wi, wq = build_wave(wave)
+    wi, wq = build_symbol(wave) if isinstance(wave, Symbol) else build_wave(wave)
     for s in range(4):
         words = [((int(a) & 0xFFFF) << 16) | (int(b) & 0xFFFF) for a, b in zip(wi[s], wq[s])]
         write_hex(CASES / f"{wave.name}_s{s}.hex", words, 8)
@@ -306,6 +361,14 @@ def write_expect(cfg, wi, wq):
     expected = cfg.expect.get("detections")
     if expected is not None:
         assert detected == expected, f"{cfg.name}: detections {detected}, intended {expected}"
+    expected = cfg.expect.get("indices")
+    if expected is not None:
+        indices = [d[0] for d in detected]
+        assert indices == expected, f"{cfg.name}: indices {indices}, intended {expected}"
+    expected = cfg.expect.get("strongest")
+    if expected is not None:
+        strongest = max(outcomes[0], key=lambda d: d[2]) if detected else None
+        assert strongest and strongest[:2] == expected, f"{cfg.name}: strongest {strongest}, intended {expected}"
     if cfg.first_sample:
         check_first_sample(cfg)
 
@@ -331,17 +394,17 @@ def main():
     CASES.mkdir(exist_ok=True)
     write_roots()
 
+    # preamble lags against the zones of 32 (zone v holds lags 3 - 32 v to 34 - 32 v, mod 256)
     waves = [
-        Wave("single", [Preamble(0, 3 * 32 + 14, 700.0)]),
-        Wave("tag0", [Preamble(0, 0 * 32 + 12, 700.0)]),
-        Wave("tag1", [Preamble(0, 2 * 32 + 17, 700.0)]),
-        Wave("tag2", [Preamble(0, 4 * 32 + 9, 700.0)]),
-        Wave("tag3", [Preamble(0, 6 * 32 + 20, 700.0)]),
-        Wave("pair", [Preamble(0, 1 * 32 + 15, 600.0), Preamble(1, 5 * 32 + 11, 600.0)]),
-        Wave("zones", [Preamble(0, 2 * 32 + 24, 600.0), Preamble(0, 3 * 32 + 6, 500.0),
-                       Preamble(0, 6 * 32 + 16, 400.0), Preamble(1, 3 * 32 + 19, 550.0)],
-             noise_rms=60.0, seed=5),
-        Wave("tone", [Preamble(1, 5 * 32 + 13, 700.0)], freq=592),
+        Wave("single", [Preamble(0, 110, 700.0)]),
+        Wave("tag0", [Preamble(0, 12, 700.0)]),
+        Wave("tag1", [Preamble(0, 81, 700.0)]),
+        Wave("tag2", [Preamble(0, 137, 700.0)]),
+        Wave("tag3", [Preamble(0, 212, 700.0)]),
+        Wave("pair", [Preamble(0, 47, 600.0), Preamble(1, 171, 600.0)]),
+        Wave("zones", [Preamble(0, 88, 600.0), Preamble(0, 102, 500.0), Preamble(0, 208, 400.0),
+                       Preamble(1, 115, 550.0)], noise_rms=60.0, seed=5),
+        Wave("tone", [Preamble(1, 173, 700.0)], freq=592),
         Wave("lag0", [Preamble(0, 0, 700.0)]),
         Wave("zero", zero=True),
         Wave("lsb", lsb_noise=True, seed=7),
@@ -349,29 +412,38 @@ def main():
         Wave("square", square=(160, 224), noise_rms=60.0, seed=13),
         Wave("workload", [Preamble(0, 37, 250.0), Preamble(2, 130, 200.0), Preamble(5, 201, 300.0),
                           Preamble(7, 66, 220.0)], noise_rms=500.0, blocks=6, seed=11),
+        # preamble 3 of root 25 with N_CS = 17 at zero delay, and preamble 1 with N_CS = 13 after a round trip of 8
+        # decimated samples, in noise
+        Symbol("zc25_v3", 25, 3 * 17, 0, 600.0),
+        Symbol("zc25_v1", 25, 1 * 13, 8 * UP, 600.0, noise_rms=1500.0, seed=17),
     ]
     samples = {w.name: write_wave(w) for w in waves}
+    write_replica(25)
 
     def single(name, wave, index, advance, **kw):
         return Config(name, wave, expect={"detections": [(index, advance)]}, **kw)
 
     configs = [
-        single("single_small", "single", 3, 14),
-        single("tag0_small", "tag0", 0, 12),
-        single("tag1_small", "tag1", 2, 17),
-        single("tag2_small", "tag2", 4, 9),
-        single("tag3_small", "tag3", 6, 20),
-        single("single_s1", "single", 3, 14, streams=0x2),
-        single("single_s2", "single", 3, 14, streams=0x4),
-        single("single_all", "single", 3, 14, streams=0xF),
-        single("tone_small", "tone", 13, 13, roots=2, streams=0x2, freq=592),
+        single("single_small", "single", 5, 11),
+        single("tag0_small", "tag0", 0, 9),
+        single("tag1_small", "tag1", 6, 14),
+        # the sidelobe 8 lags ahead of the tag2 peak lies in the zone before it
+        Config("tag2_small", "tag2", expect={"detections": [(4, 6), (5, 30)]}),
+        single("tag3_small", "tag3", 2, 17),
+        single("single_s1", "single", 5, 11, streams=0x2),
+        single("single_s2", "single", 5, 11, streams=0x4),
+        single("single_all", "single", 5, 11, streams=0xF),
+        # every zone reports its maximum
+        Config("single_every", "single", streams=0xF, th_det=0, det_floor=1, expect={"indices": list(range(8))}),
+        Config("single_roots4", "single", roots=4, th_det=0, det_floor=1, expect={"indices": list(range(32))}),
+        single("tone_small", "tone", 11, 10, roots=2, streams=0x2, freq=592),
         # the peak sits on lag 0 of root 0 and holds 54% of S_tot, and with the noise threshold at half of S_tot and the
         # detection threshold at its maximum it is reported only while S_tot stays below twice its energy
-        single("lag0_small", "lag0", 0, 0, th_noise=0x8000, th_det=0xFFFF),
+        single("lag0_small", "lag0", 1, 29, th_noise=0x8000, th_det=0xFFFF),
         Config("pair_two", "pair", roots=2, streams=0x3,
-               expect={"detections": [(1, 15), (13, 11)]}),
+               expect={"detections": [(7, 12), (11, 8)]}),
         Config("zones_two", "zones", roots=2, streams=0xF, scale=4,
-               expect={"detections": [(2, 24), (3, 6), (6, 16), (11, 19)]}),
+               expect={"detections": [(2, 13), (5, 3), (6, 21), (13, 16)]}),
         Config("zero_small", "zero", roots=2, streams=0xF, scale=0, det_floor=1,
                expect={"detections": []}),
         Config("lsb_small", "lsb", roots=2, streams=0xF, scale=0, det_floor=1),
@@ -379,22 +451,26 @@ def main():
         # reports, so that filter history left by a sample reset shows as a detection
         Config("zero_reset", "zero", roots=1, cp=0, streams=0xF, scale=0, th_det=0, det_floor=1,
                first_sample=True, expect={"detections": []}),
-        single("overrun_tag0", "tag0", 0, 12, roots=2, streams=0xF),
-        single("overrun_tag1", "tag1", 2, 17, roots=2, streams=0xF),
-        single("overrun_tag2", "tag2", 4, 9, roots=2, streams=0xF),
-        single("overrun_tag3", "tag3", 6, 20, roots=2, streams=0xF),
-        single("abort_tag1", "tag1", 2, 17, groups=2, roots=3, streams=0xF),
+        single("overrun_tag0", "tag0", 0, 9, roots=2, streams=0xF),
+        single("overrun_tag1", "tag1", 6, 14, roots=2, streams=0xF),
+        Config("overrun_tag2", "tag2", roots=2, streams=0xF, expect={"detections": [(4, 6), (5, 30)]}),
+        single("overrun_tag3", "tag3", 2, 17, roots=2, streams=0xF),
+        single("abort_tag1", "tag1", 6, 14, groups=2, roots=3, streams=0xF),
         # every lag saturates, so the first eight samples, which the prefix of 0 leaves in, cannot matter
         Config("saturate", "dc", reps=1, groups=5, roots=1, cp=0, streams=0xF, scale=8, th_det=0, det_floor=1,
                replica=127, expect={"detections": [(v, 0) for v in range(8)]}),
-        single("groups_r2", "single", 3, 14, reps=2, groups=1, streams=0x2, scale=5),
-        single("groups_r3", "single", 3, 14, reps=3, groups=1, streams=0x8, scale=5),
-        single("groups_r4", "single", 3, 14, reps=4, groups=1, streams=0x1, scale=6),
-        single("groups_r5", "single", 3, 14, reps=5, groups=1, streams=0x4, scale=6),
+        single("groups_r2", "single", 5, 11, reps=2, groups=1, streams=0x2, scale=5),
+        single("groups_r3", "single", 5, 11, reps=3, groups=1, streams=0x8, scale=5),
+        single("groups_r4", "single", 5, 11, reps=4, groups=1, streams=0x1, scale=6),
+        single("groups_r5", "single", 5, 11, reps=5, groups=1, streams=0x4, scale=6),
         Config("workload", "workload", reps=6, groups=1, roots=8, streams=0xF, scale=6,
                zone_len=32, zones=8, det_floor=1000),
         Config("sustained", "workload", reps=6, groups=2, roots=8, streams=0xF, scale=6,
                zone_len=32, zones=8, det_floor=1000),
+        # root 0 holds root 25; the peaks come 0.22 of a sample late and each zone of 32 lags gains 0.69 on the
+        # 31.31 lags of N_CS = 17, and each zone of 24 gains 0.06 on the 23.94 of N_CS = 13
+        Config("zc25_v3", "zc25_v3", root_u=(25,), expect={"strongest": (3, 2)}),
+        Config("zc25_v1", "zc25_v1", root_u=(25,), zone_len=24, zones=10, expect={"strongest": (1, 8)}),
     ]
     waves_by_name = {w.name: samples[w.name] for w in waves}
     for cfg in configs:
