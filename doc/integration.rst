@@ -136,7 +136,9 @@ Each reset may be asserted asynchronously at any time, and a pulse shorter
 than a clock period is still caught. The clocks must run while a reset is
 low. A reset reaches the logic of each domain at the second or third edge of
 that domain's clock after the pin falls, and leaves it at the fourth edge
-after the pin rises. Ports close and open at those same edges. A reset of one
+after the pin rises. Ports close and open at those same edges, except that
+``rpt_valid`` falls one core edge after the core reset reaches the logic, so a
+record can still be transferred at that edge. A reset of one
 domain alone is allowed during traffic.
 
 =============  =================  =================  =========================================
@@ -211,10 +213,8 @@ M9       M9     22     VDD and VSS, 11 straps each, 1.6 um wide at a
 AHB-Lite
 --------
 
-The block is an AHB-Lite slave with a 12-bit address. The system's
-multiplexer must drive ``hready`` from this slave's ``hreadyout`` only in this
-slave's data phases and high otherwise, and masters keep ``htrans`` IDLE while
-``hresetn`` is low. Writes have one wait state, and a write to ROOT_DATA_HI
+The block is an AHB-Lite slave with a 12-bit address. ``hready`` is the
+bus's HREADY, and masters keep ``htrans`` IDLE while ``hresetn`` is low. Writes have one wait state, and a write to ROOT_DATA_HI
 waits until the core has written the replica store. The register map is in
 the interface description.
 

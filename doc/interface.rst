@@ -108,7 +108,8 @@ Detection records leave in root order and zone order, and each occasion ends
 with exactly one end-of-occasion record. Occasions are reported in the order
 in which they started. The occasion number counts start flags modulo 256
 from the core reset, those of dropped and aborted occasions included, and
-every record carries the number of its own occasion. A dropped or aborted
+every record carries the number of its own occasion. The first start flag
+after a core reset takes number 0. A dropped or aborted
 occasion leaves a gap in the numbers, and the drop count of the next
 end-of-occasion record equals that gap while it is below 256.
 
@@ -122,7 +123,7 @@ words. Unused bits read 0 and are ignored on write.
 address  name          access  reset       fields
 =======  ============  ======  ==========  ===========================================
 0x000    CTRL          RW      0           0: ENABLE
-0x004    STATUS        RO      0           0: CORE_RUNNING, 1: SAMPLE_RUNNING,
+0x004    STATUS        RO      see below   0: CORE_RUNNING, 1: SAMPLE_RUNNING,
                                            2: CORE_READY, 3: SAMPLE_READY
 0x008    OCCASION      RW      0x00000816  2:0 REPS (1 to 6), 6:4 GROUPS (1 to 7),
                                            11:8 ROOTS (1 to 8), 23:16 CP_LEN
@@ -134,11 +135,13 @@ address  name          access  reset       fields
 0x01C    TH_NOISE      RW      0x0200      15:0 noise factor, 8 fraction bits
 0x020    TH_DET        RW      0x0A00      15:0 detection factor, 8 fraction bits
 0x024    DET_FLOOR     RW      1           31:0 detection floor (at least 1)
-0x028    ROOT_ADDR     RW      0           8:6 root, 5:0 word
+0x028    ROOT_ADDR     RW      0           8:6 root, 5:0 word; a ROOT_DATA_HI
+                                           write leaves it unchanged
 0x02C    ROOT_DATA_LO  RW      0           31:0 replica samples 0 and 1 of the word
 0x030    ROOT_DATA_HI  RW      0           31:0 replica samples 2 and 3; a write
                                            loads the word into the replica store
-0x034    OCCASIONS     RO      0           31:0 end-of-occasion records sent
+0x034    OCCASIONS     RO      0           31:0 end-of-occasion records pushed
+                                           into the report buffer
 0x038    DROPPED       RO      0           31:0 occasions dropped or aborted
 0x03C    LANES         RO      LANES       7:0 number of correlator lanes
 0x040    ROOT_MASK     RW      0           7:0 bit r mutes root r (release 1.1)
@@ -150,7 +153,9 @@ synchronized into hclk, is released. After a fabric reset CORE_RUNNING and
 SAMPLE_RUNNING read 1 until the domains' true states have passed the
 synchronizers. OCCASIONS and DROPPED are copies that are
 renewed continuously by a handshake with the core and may be a few cycles old.
-Both are cleared by a core reset.
+Both are cleared by a core reset. The core's holding registers of the
+handshake have no reset, so a read in the first hclk cycles after
+``core_rst_n`` falls can return the counts from before the reset.
 
 Configuration registers are OCCASION, STREAMS, FREQ, SCALE, ZONE, TH_NOISE,
 TH_DET, DET_FLOOR and ROOT_MASK. ROOT_ADDR and ROOT_DATA_LO can be written at
@@ -207,15 +212,24 @@ ENABLE = 1 with an inadmissible configuration   ERROR, ENABLE stays 0
 ENABLE = 0 during an occasion                   OKAY; the occasion in progress
                                                 is finished and reported, then
                                                 the core and the sample domain
-                                                stop, in that order
+                                                stop, in that order. If the
+                                                occasion's samples stop, it
+                                                finishes when they resume;
+                                                until then both RUNNING bits
+                                                read 1 and configuration
+                                                writes are refused. A sample
+                                                reset aborts and counts it,
+                                                and a core reset clears it
 configuration write, or ENABLE = 1 while        ERROR; a later one is judged
-ENABLE is 0, within 16 cycles of the last       on the RUNNING bits, which by
-CTRL write                                      then show every domain that saw
-                                                an ENABLE pulse as running
+ENABLE is 0, with its wait-state cycle at       on the RUNNING bits, which by
+most 16 hclk cycles after that of the last      then show every domain that saw
+accepted CTRL write                             an ENABLE pulse as running
 root write while the core is running or         ERROR, replica store unchanged
 ENABLE is seen high in the core
-root write while the core is in reset, or a     ERROR
-core reset during a root write
+root write while the core is in reset, or a     ERROR; the interrupted word
+core reset during a root write                  may or may not reach the
+                                                replica store, and no other
+                                                word changes
 two root writes back to back                    the second waits until the
                                                 first handshake has returned
                                                 to idle

@@ -83,7 +83,10 @@ the domain comes from it.
 The synchronized reset changes only at a clock edge and its paths are timed
 like any other. An assertion therefore never reaches some register inputs of a
 macro's address and enables before an edge and others after it, and a port
-closes at exactly the edge at which the logic behind it enters reset. In
+closes at exactly the edge at which the logic behind it enters reset. The
+report port is the exception: ``rpt_valid`` comes from the report buffer's
+flip-flops and falls one core edge after the synchronized core reset asserts,
+so a record can still be transferred at that edge. In
 ``test_mode`` the synchronizer is bypassed and the pin drives the synchronized
 reset directly. The two asynchronous flip-flops per synchronizer are the only
 flip-flops with an asynchronous reset and the only ones outside the scan
@@ -103,7 +106,8 @@ name       pin, domain     resets
 ``RS_H``   hresetn,        sample side of the ENABLE synchronizer
            sample_clk
 ``RC_C``   core_rst_n,     core logic, core side of every crossing
-           core_clk
+           core_clk        except the counter crossing's holding
+                           registers, which have no reset
 ``RC_S``   sample_rst_n,   FIFO read side, abort of the occasion being
            core_clk        combined
 ``RC_H``   hresetn,        core side of the ENABLE, root-load and
@@ -275,7 +279,9 @@ Each stream has an asynchronous FIFO of 8 entries of 33 bits (flag, I, Q) with
   register at the same edge.
 
 An entry written at sample edge ``w`` is therefore seen as not empty from the
-cycle after the second core edge that follows ``w``.
+cycle after the second core edge that follows ``w``. A pop decided in the
+cycle in which ``RC_S`` asserts still loads the combiner's input register. An
+occasion that it starts is aborted at the next edge and counted.
 
 Core domain
 -----------
@@ -600,8 +606,8 @@ core_clk           hclk        RUNNING bits and reset states synchronized;
 =================  ==========  ============================================
 
 Configuration writes and ENABLE = 1 are refused unless ENABLE is 0, both
-RUNNING bits are seen low in the hclk domain, and 16 hclk cycles have passed
-since the last CTRL write was written. A domain sees a new ENABLE within three
+RUNNING bits are seen low in the hclk domain, and the settle count of the
+last CTRL write has ended (see AHB-Lite slave). A domain sees a new ENABLE within three
 of its edges and its RUNNING answer reaches the hclk domain within three hclk
 edges, which is at most 13 hclk cycles for the sample domain. So every domain
 that saw an ENABLE pulse is seen running before the next write is judged, a
@@ -680,16 +686,19 @@ of the last CTRL write is cleared by the fabric reset, so a configuration
 write after it is judged on the RUNNING bits alone, which read 1 until the
 domains' true states arrive.
 
-No reset clears a macro's contents, and no reset can cause a macro write.
+No reset clears a macro's contents, and no reset can cause a macro write. A
+root write that a reset interrupts may or may not reach the replica store. No
+other word changes.
 
 AHB-Lite slave
 --------------
 
 The slave samples the address phase at every edge at which ``hready`` is high:
 a transfer is taken when ``hsel`` is high and ``htrans`` is NONSEQ or SEQ. The
-address-phase registers have no reset. The system's multiplexer must drive
-``hready`` high outside this slave's data phases, as AHB-Lite requires, and
-masters keep ``htrans`` IDLE while ``hresetn`` is low.
+address-phase registers have no reset. ``hready`` is the bus's HREADY, low
+while any slave inserts wait states, and an address phase held on the bus
+through another slave's wait states is taken at the edge at which ``hready``
+is high. Masters keep ``htrans`` IDLE while ``hresetn`` is low.
 
 In the data phase:
 
@@ -726,17 +735,22 @@ Write checks:
 =====================  =====================================================
 register               refused (ERROR) when
 =====================  =====================================================
-CTRL, ENABLE = 1       ENABLE is 0 and any RUNNING bit is seen high or
-                       fewer than 16 cycles have passed since the last CTRL
-                       write, or the configuration is not admissible
+CTRL, ENABLE = 1       ENABLE is 0 and any RUNNING bit is seen high or the
+                       settle count runs, or the configuration is not
+                       admissible
 CTRL, ENABLE = 0       never
-configuration          ENABLE is 1, any RUNNING bit is seen high, or fewer
-registers,             than 16 cycles have passed since the last CTRL write
+configuration          ENABLE is 1, any RUNNING bit is seen high, or the
+registers,             settle count runs
 ROOT_MASK included
 DET_FLOOR              as configuration registers, or the value is 0
 ROOT_DATA_HI           the core is in reset, or the core refuses (running,
                        or ENABLE seen high)
 =====================  =====================================================
+
+The settle count runs for 16 hclk cycles after the wait-state cycle of each
+accepted CTRL write. A configuration write or ENABLE = 1 whose wait-state
+cycle comes 1 to 16 cycles after that of the last accepted CTRL write is
+refused, and from the 17th cycle on it is judged on the RUNNING bits.
 
 The configuration is admissible when REPS is 1 to 6, GROUPS is at least 1,
 ROOTS is 1 to 8, STREAMS is not 0, SCALE is at most 8, ZONE_LEN is 4 to 256,
