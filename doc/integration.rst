@@ -31,12 +31,15 @@ on the 1.0 layout, and the 1.1 figures follow the table.
      - equal byte for byte to ``files.gds`` of the sign-off; DRC and LVS
        are the sign-off's
    * - abstract
-     - ``prach.lef``
-     - from the final database, every used layer blocked over the die
+     - ``prach.lef``, ``prach_overlap.lef``
+     - from the final database, every used layer blocked over the die but
+       the keep-out, and the footprint on the layer OVERLAP, which
+       ``prach_overlap.lef`` defines
      - size 235.44 x 158.49 um and all 332 signal and 2 supply pins equal
        to the final DEF in name, direction, layer, edge and shape, and every
        layer that the DEF uses blocked over its shapes (a cut layer by the
-       metal on both sides)
+       metal on both sides); the keep-out outside the footprint and free of
+       obstructions below M8
    * - timing models
      - ``prach_ss.lib``, ``prach_tt.lib``, ``prach_ff.lib`` (func),
        ``prach_shift_ss.lib``, ``prach_shift_tt.lib``,
@@ -257,6 +260,17 @@ named above. A 20 x 20 um area at the north-east corner is kept free of cells
 and of wires below M8, for the die's process monitor, so only the M8 and M9
 supply straps run above it. Signals use M1 to M7. The 22 macros and their
 locations are listed in ``prach_macros.txt`` of the views.
+
+The abstract leaves the corner out of the block. Nothing below M8 is
+obstructed there, and the block's footprint is drawn on the layer OVERLAP as
+the die less the corner. The kit's technology LEF has no such layer, so
+``prach_overlap.lef`` defines it. The router must read it with
+``read_lef -tech`` after the kit's technology LEF, and a LEF/DEF reader such
+as KLayout's must list it among its LEF files. Without it the footprint is
+the whole rectangle, although the corner still has no obstruction below M8.
+The monitor is placed in the corner as a fixed macro (``place_macro -exact
+-allow_overlap``, since the macro placer checks overlap against the bounding
+box), and standard cells of the chip stay out of it.
 
 Power
 -----

@@ -37,7 +37,8 @@ reset-fanout:
 # the check of the models then takes the flat timing that it kept.
 VIEWS_CHECK = $(VIEWS)_check
 VIEW_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MEMORIES=$(MEMORIES)
-CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --def $(LAYOUT)/final.def --cell-lef $(CELL_LEFS)
+CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --def $(LAYOUT)/final.def --cell-lef $(CELL_LEFS) \
+  --overlap-lef $(VIEWS)/prach_overlap.lef
 CHECK_SDC = $(VIEW_CHECK_ENV) $(PYTHON) scripts/check_sdc.py --netlist $(VIEWS)/prach.v \
   --shift $(VIEWS)/prach_shift.sdc --work $(VIEWS_CHECK)
 CHECK_SPEF = $(VIEW_CHECK_ENV) $(PYTHON) scripts/check_spef.py --netlist $(VIEWS)/prach.v --work $(VIEWS_CHECK)
@@ -68,6 +69,8 @@ check-views: views
 	$(call refused,renamed_pin,$(CHECK_ABSTRACT) --lef $(VIEWS_CHECK)/prach_renamed.lef,is not in the layout)
 	$(CHECK_ABSTRACT) --lef $(VIEWS)/prach.lef --damage obs --output $(VIEWS_CHECK)/prach_obs_shrunk.lef
 	$(call refused,shrunk_obs,$(CHECK_ABSTRACT) --lef $(VIEWS_CHECK)/prach_obs_shrunk.lef,FAIL abstract: layer M2:)
+	$(CHECK_ABSTRACT) --lef $(VIEWS)/prach.lef --damage corner --output $(VIEWS_CHECK)/prach_corner_blocked.lef
+	$(call refused,blocked_corner,$(CHECK_ABSTRACT) --lef $(VIEWS_CHECK)/prach_corner_blocked.lef,FAIL abstract: layer M7: OBS over the keep-out)
 	$(CHECK_SDC) --func $(VIEWS)/prach_func.sdc --damage $(VIEWS_CHECK)/prach_func_renamed.sdc
 	$(call refused,renamed_port,$(CHECK_SDC) --func $(VIEWS_CHECK)/prach_func_renamed.sdc,not found)
 	$(CHECK_SPEF) --spef ss=$(VIEWS)/prach_ss.spef --damage $(VIEWS_CHECK)/prach_ss_cut.spef

@@ -75,6 +75,40 @@ def layer_order(tech_lef):
     return re.findall(r"^LAYER (\S+)\s*\n\s*TYPE (\w+)", pathlib.Path(tech_lef).read_text(), re.M)
 
 
+# the keep-out, which is the layout's one placement blockage, and the
+# lowest routing layer that its layer blockages leave open
+def read_keepout(def_path, tech_lef):
+    text = pathlib.Path(def_path).read_text()
+    section = re.search(r"^BLOCKAGES (\d+) ;\n(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{def_path}: no BLOCKAGES, so no keep-out")
+    placement, layers = [], {}
+    for statement in (part.strip() for part in re.split(r";\s*\n", section.group(2)) if part.strip()):
+        rects = [tuple(int(value) for value in rect)
+                 for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)]
+        target = re.match(r"- (PLACEMENT|LAYER (\S+))", statement)
+        if not target or not rects or "POLYGON" in statement:
+            raise CheckError(f"{def_path}: unreadable blockage '{statement[:60]}'")
+        if target.group(2):
+            layers.setdefault(target.group(2), []).extend(rects)
+        else:
+            placement.extend(rects)
+    if len(placement) != 1:
+        raise CheckError(f"{def_path}: {len(placement)} placement blockages, the keep-out should be the only one")
+    x1, y1, x2, y2 = placement[0]
+    blocked = sorted(layer for layer, rects in layers.items()
+                     if any(a <= x1 and b <= y1 and c >= x2 and d >= y2 for a, b, c, d in rects))
+    order = layer_order(tech_lef)
+    names = [name for name, _ in order]
+    if not blocked or any(layer not in names for layer in blocked):
+        raise CheckError(f"{def_path}: the keep-out is blocked on '{' '.join(blocked)}', not on layers of the technology")
+    top = max(names.index(layer) for layer in blocked)
+    above = [name for name, kind in order[top + 1:] if kind == "ROUTING"]
+    if not above:
+        raise CheckError(f"{def_path}: no routing layer above {names[top]} over the keep-out")
+    return placement[0], above[0]
+
+
 def read_shapes(def_path, lefs):
     import klayout.db as db
 
@@ -188,10 +222,15 @@ def compare(lef_path, def_path, macro):
     return lef_size, lef_pins, edges, faults
 
 
-def compare_obstructions(lef_path, def_path, lefs, macro):
+def compare_obstructions(lef_path, def_path, lefs, overlap_lef, macro):
     import klayout.db as db
 
     obstructions = read_obstructions(lef_path, macro)
+    keepout, open_layer = read_keepout(def_path, lefs[0])
+    footprint_layers = [name for name, kind in layer_order(overlap_lef) if kind == "OVERLAP"]
+    if len(footprint_layers) != 1:
+        raise CheckError(f"{overlap_lef}: {len(footprint_layers)} layers of TYPE OVERLAP, one expected")
+    footprint_layer = footprint_layers[0]
     layout = read_shapes(def_path, lefs)
     top = layout.top_cell()
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;",
@@ -211,10 +250,35 @@ def compare_obstructions(lef_path, def_path, lefs, macro):
     order = layer_order(lefs[0])
     names = [name for name, _ in order]
     kinds = dict(order)
+    corner = db.Region(db.Box(*keepout))
+    rest = db.Region(db.Box(x0, y0, x1, y1)) - corner
+    faults, rows, used = [], [], set()
+
+    def first(region):
+        x, y = min((box.left, box.bottom) for box in (polygon.bbox() for polygon in region.each()))
+        return f"first at ({(x - x0) * dbu:g}, {(y - y0) * dbu:g}) um"
+
+    # keep-out for the process monitor
+    # No OBS below the open layer may reach into it, and the footprint on
+    # the OVERLAP layer must be the die without it.
+    for layer in sorted(set(blocked) - {footprint_layer}, key=lambda name: names.index(name) if name in names else len(names)):
+        if layer in names and names.index(layer) < names.index(open_layer):
+            inside = blocked[layer] & corner
+            if not inside.is_empty():
+                faults.append(f"layer {layer}: OBS over the keep-out, {inside.area() * dbu * dbu:.3f} um2, {first(inside)}")
+    footprint = blocked.get(footprint_layer)
+    if footprint is None:
+        faults.append(f"no footprint: no OBS on {footprint_layer}")
+    else:
+        inside = footprint & corner
+        missing = rest - footprint
+        if not inside.is_empty():
+            faults.append(f"footprint on {footprint_layer} covers {inside.area() * dbu * dbu:.3f} um2 of the keep-out, {first(inside)}")
+        if not missing.is_empty():
+            faults.append(f"footprint on {footprint_layer} leaves out {missing.area() * dbu * dbu:.3f} um2 of the die, {first(missing)}")
 
     # A cut layer without OBS of its own is blocked where the metal on both
     # sides of it is, since no via fits there.
-    faults, rows, used = [], [], set()
     for layer in sorted(indexes, key=lambda name: names.index(name) if name in names else len(names)):
         extent = db.Box()
         for index in indexes[layer]:
@@ -233,6 +297,10 @@ def compare_obstructions(lef_path, def_path, lefs, macro):
         if cover is None:
             faults.append(f"layer {layer} carries shapes of the layout and has no OBS")
             continue
+        open_area = rest - cover
+        if not open_area.is_empty():
+            faults.append(f"layer {layer}: {open_area.area() * dbu * dbu:.3f} um2 of the die outside the keep-out "
+                          f"without OBS, {first(open_area)}")
         hole = db.Region(extent + db.Box(x0, y0, x1, y1)) - cover
         if hole.is_empty():
             continue
@@ -241,14 +309,41 @@ def compare_obstructions(lef_path, def_path, lefs, macro):
             shapes.insert(db.Region(top.begin_shapes_rec_overlapping(index, hole.bbox())))
         open_area = shapes & hole
         if not open_area.is_empty():
-            first = min((box.left, box.bottom) for box in (polygon.bbox() for polygon in open_area.each()))
             faults.append(f"layer {layer}: {open_area.area() * dbu * dbu:.3f} um2 of the layout's shapes outside its OBS, "
-                          f"first at ({(first[0] - x0) * dbu:g}, {(first[1] - y0) * dbu:g}) um")
-    return rows, sorted(set(blocked) - used), faults
+                          f"{first(open_area)}")
+    width, height = (keepout[2] - keepout[0]) * dbu, (keepout[3] - keepout[1]) * dbu
+    place = f"{width:g} x {height:g} um at ({(keepout[0] - x0) * dbu:g}, {(keepout[1] - y0) * dbu:g}) um, open from {open_layer}"
+    return rows, sorted(set(blocked) - used - {footprint_layer}), place, faults
 
 
-def damage(lef_path, output, kind, macro):
+def damage(lef_path, output, kind, macro, def_path, lefs, overlap_lef):
     text = pathlib.Path(lef_path).read_text()
+    if kind == "corner":
+        keepout, open_layer = read_keepout(def_path, lefs[0])
+        header = pathlib.Path(def_path).read_text()[:100000]
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", header, re.M)
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \)", header, re.M)
+        if not units or not die:
+            raise CheckError(f"{def_path}: no UNITS or DIEAREA")
+        step, x0, y0 = int(units.group(1)), int(die.group(1)), int(die.group(2))
+        rect = "RECT " + " ".join(f"{(value - origin) / step:.10g}" for value, origin in zip(keepout, (x0, y0, x0, y0)))
+        names = [name for name, _ in layer_order(lefs[0])]
+        closed = set(names[:names.index(open_layer)])
+        closed.update(name for name, layer_type in layer_order(overlap_lef) if layer_type == "OVERLAP")
+        obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*$)", text, re.S | re.M)
+        if not obs:
+            raise CheckError(f"{lef_path}: no OBS")
+
+        def blocked(match):
+            if match.group(2) not in closed:
+                return match.group(0)
+            return f"{match.group(0)}     {rect} ;\n"
+        section = re.sub(r"^(\s*LAYER (\S+) ;\s*\n)", blocked, obs.group(2), flags=re.M)
+        if section == obs.group(2):
+            raise CheckError(f"{lef_path}: no OBS below {open_layer} to block")
+        pathlib.Path(output).write_text(text[:obs.start(2)] + section + text[obs.end(2):])
+        print(f"damaged copy: the keep-out ({rect}) blocked on every OBS layer below {open_layer} and in the footprint")
+        return
     if kind == "obs":
         obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*$)", text, re.S | re.M)
         layer = re.search(r"^(\s*LAYER M2 ;\s*\n)((?:\s*RECT [^;]*;\s*\n)+)", obs.group(2), re.M) if obs else None
@@ -291,17 +386,20 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True,
                         help="the technology LEF first, then the LEFs of every cell and macro of the DEF")
+    parser.add_argument("--overlap-lef", required=True, help="the LEF that defines the layer of the footprint")
     parser.add_argument("--macro", default="prach")
-    parser.add_argument("--damage", choices=("move", "rename", "obs"), help="write a damaged copy of the LEF and stop")
+    parser.add_argument("--damage", choices=("move", "rename", "obs", "corner"),
+                        help="write a damaged copy of the LEF and stop")
     parser.add_argument("--output", help="the damaged copy")
     args = parser.parse_args()
 
     try:
         if args.damage:
-            damage(args.lef, args.output, args.damage, args.macro)
+            damage(args.lef, args.output, args.damage, args.macro, args.def_path, args.cell_lef, args.overlap_lef)
             return 0
         size, pins, edges, faults = compare(args.lef, args.def_path, args.macro)
-        layers, unused, obstruction_faults = compare_obstructions(args.lef, args.def_path, args.cell_lef, args.macro)
+        layers, unused, keepout, obstruction_faults = compare_obstructions(
+            args.lef, args.def_path, args.cell_lef, args.overlap_lef, args.macro)
     except (CheckError, OSError, ValueError, RuntimeError) as error:
         print(f"FAIL abstract: {error}")
         return 1
@@ -313,13 +411,15 @@ def main():
     print("layers of the layout, blocked by their OBS unless named: "
           + ", ".join(f"{layer} by {how}" if how != "OBS" else layer for layer, how in layers))
     print(f"OBS on layers that the layout does not use: {' '.join(unused) if unused else 'none'}")
+    print(f"keep-out for the process monitor: {keepout}")
     faults += obstruction_faults
     for fault in faults:
         print(f"FAIL abstract: {fault}")
     if faults:
         return 1
     print("PASS abstract: size, pin names, directions, layers, edges and shapes match the layout, "
-          "and every layer that the layout uses is blocked over its shapes")
+          "every layer that the layout uses is blocked over the die but the keep-out, "
+          "and the keep-out is outside the footprint and free of OBS below the open layer")
     return 0
 
 
