@@ -83,7 +83,7 @@ bits   field
 =====  =================================================================
 63:62  ``2'b01``
 61:56  preamble index, ``root * ZONES + zone``
-55:48  timing advance, the peak lag minus ``zone * ZONE_LEN``
+55:48  timing advance, the peak's offset ``j`` in its zone
 47:40  occasion number
 39:34  0
 33:0   peak energy ``zmax``
@@ -103,6 +103,20 @@ bits   field
 39:32  number of detection records of this occasion that were sent
 31:0   0
 =====  =================================================================
+
+Zone ``v`` of a root holds the root's preamble ``v``, which TS 38.211,
+section 6.3.3.1, builds as the root advanced by ``v * N_CS`` of its 139
+samples. The zone covers the lags ``(3 - v * ZONE_LEN + j) mod 256`` for
+``j = 0 .. ZONE_LEN-1``, with ZONE_LEN set to ``N_CS * 256 / 139`` rounded
+up and ``ZONES * ZONE_LEN`` at most 256. The timing advance ``j`` counts the
+preamble's arrival in decimated samples (16 input samples) after the input
+sample that carried ``smp_tuser``. Lag 3 is where a preamble that arrives
+with that sample peaks, because the front end delays the signal by 3.22
+decimated samples. A preamble ``v`` that arrives ``d`` samples after that
+sample gives ``j = d + 0.22 + v * (ZONE_LEN - N_CS * 256 / 139)``, rounded to
+the nearer lag, so the scheduler subtracts the last term (for example
+``0.69 * v`` with N_CS 17 and ZONE_LEN 32). The zone's peak is its largest
+energy, at the lowest ``j`` that holds it.
 
 Detection records leave in root order and zone order, and each occasion ends
 with exactly one end-of-occasion record. Occasions are reported in the order
@@ -151,7 +165,9 @@ STATUS reflects the domains as seen in the hclk domain through two-flip-flop
 synchronizers. CORE_READY and SAMPLE_READY are high when that domain's reset,
 synchronized into hclk, is released. After a fabric reset CORE_RUNNING and
 SAMPLE_RUNNING read 1 until the domains' true states have passed the
-synchronizers. OCCASIONS and DROPPED are copies that are
+synchronizers, and SAMPLE_RUNNING also until the fabric reset has reached the
+sample domain and left it, up to about 45 ns after ``hresetn`` rises.
+OCCASIONS and DROPPED are copies that are
 renewed continuously by a handshake with the core and may be a few cycles old.
 Both are cleared by a core reset. The core's holding registers of the
 handshake have no reset, so a read in the first hclk cycles after
@@ -226,6 +242,11 @@ most 16 hclk cycles after that of the last      then show every domain that saw
 accepted CTRL write                             an ENABLE pulse as running
 root write while the core is running or         ERROR, replica store unchanged
 ENABLE is seen high in the core
+hresetn during a root write                     the transfer ends when the
+                                                registers enter reset; the
+                                                word may or may not reach the
+                                                replica store, and no other
+                                                word changes
 root write while the core is in reset, or a     ERROR; the interrupted word
 core reset during a root write                  may or may not reach the
                                                 replica store, and no other

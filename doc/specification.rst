@@ -113,7 +113,8 @@ name       pin, domain     resets
 ``RC_H``   hresetn,        core side of the ENABLE, root-load and
            core_clk        counter crossings
 ``RH_H``   hresetn, hclk   registers, the AHB data-phase logic, and the
-                           RUNNING synchronizers (to 1)
+                           RUNNING synchronizers (to 1, SAMPLE_RUNNING's
+                           extended by ``HH_S``)
 ``RH_C``   core_rst_n,     h side of the root-load and counter
            hclk            crossings, CORE_READY
 ``RH_S``   sample_rst_n,   SAMPLE_READY
@@ -124,6 +125,53 @@ Every crossing is reset as a whole: either of its two resets clears both of its
 halves. The RUNNING synchronizers in the hclk domain are the exception. ``RH_H``
 sets them to 1 and no other reset touches them, so after a fabric reset the
 block reads as running until the true states have passed the synchronizers.
+
+The two halves of a crossing are reset by synchronizers of different domains.
+After a pin falls, the synchronizer of the faster domain asserts first, and
+after a pulse shorter than the slower domain's assertion time it can also
+release before the slower one has asserted. The half in the faster domain
+would then act on the other half's state from before the reset. A reset hold
+prevents this. It keeps the faster half in reset until the slower domain's
+reset of the same pin has been seen asserted and then released, so that the
+faster half always leaves reset last.
+
+==========  ==========  ========  =============================================
+hold        own reset   watches   keeps in reset
+==========  ==========  ========  =============================================
+``HC_S``    ``RC_S``    ``RS_S``  FIFO read sides
+``HC_C``    ``RC_C``    ``RS_C``  FIFO read sides
+``HC_H``    ``RC_H``    ``RH_H``  core side of the ENABLE, root-load and
+                                  counter crossings
+``HC_F``    ``RC_C``    ``RH_C``  core side of the root-load and counter
+                                  crossings
+``HH_S``    ``RH_H``    ``RS_H``  SAMPLE_RUNNING synchronizer, at 1
+==========  ==========  ========  =============================================
+
+A hold is clocked by the domain of its own reset. The watched reset is
+synchronized by two flip-flops without a reset into ``seen``. Two flip-flops
+without a reset, ``waiting`` and ``armed``, are loaded at every edge as follows:
+
+* after a cycle in which the own reset is asserted, ``waiting`` is set and
+  ``armed`` takes ``seen``;
+* otherwise, after a cycle in which ``waiting`` and ``armed`` are set and
+  ``seen`` is low, both are cleared;
+* otherwise, after a cycle in which ``waiting`` and ``seen`` are set,
+  ``armed`` is set.
+
+The half is in reset in every cycle in which its own reset or ``waiting`` is
+high. A long reset therefore releases the faster half at the third of its
+edges after the slower domain's synchronized reset releases, and a short pulse
+does the same, however short. In ``func`` the hclk domain is faster than the
+sample domain, and the core domain faster than both. In ``shift`` the
+synchronizers are bypassed, and the holds release at the third edge after the
+pin rises.
+
+The holds cover one pulse at a time. When a second pulse on the same pin
+comes within about three periods of the slower clock of the first, the slower
+domain's synchronized reset can release for one of its cycles between the two
+assertions. The hold then lets the faster half leave reset, and the slower
+half enters its second reset after it. A decimated sample written into a FIFO
+in that cycle leaves its pointers apart after the second reset.
 
 Modes. ``func`` has ``scan_en = 0`` and ``test_mode = 0``. ``shift`` has
 ``scan_en = 1`` and ``test_mode = 1`` with every clock at 100 MHz. The test
@@ -272,16 +320,18 @@ Each stream has an asynchronous FIFO of 8 entries of 33 bits (flag, I, Q) with
   Gray code register advance at the same edge. Full is judged against the read
   pointer's Gray code synchronized by two flip-flops. A sample that finds the
   FIFO full is discarded.
-* Read side (core_clk, reset ``RC_C`` or ``RC_S``): the write pointer's Gray
-  code is synchronized by two flip-flops. The FIFO is empty in a cycle in which
-  the synchronized write pointer equals the read pointer. A pop at edge ``p``
+* Read side (core_clk, reset ``RC_C`` extended by ``HC_C``, or ``RC_S``
+  extended by ``HC_S``): the write pointer's Gray code is synchronized by two
+  flip-flops. The FIFO is empty in a cycle in which the synchronized write
+  pointer equals the read pointer or the read side is in reset. A pop at edge
+  ``p``
   advances the read pointer and loads the head entry into the combiner's input
   register at the same edge.
 
 An entry written at sample edge ``w`` is therefore seen as not empty from the
-cycle after the second core edge that follows ``w``. A pop decided in the
-cycle in which ``RC_S`` asserts still loads the combiner's input register. An
-occasion that it starts is aborted at the next edge and counted.
+cycle after the second core edge that follows ``w``. No pop is decided in
+the cycle in which ``RC_S`` asserts, although the pointers clear only at the
+edge after it, so no entry from before a sample reset reaches the combiner.
 
 Core domain
 -----------
@@ -290,7 +340,8 @@ Core control
 ~~~~~~~~~~~~
 
 ENABLE is synchronized into the core domain by two flip-flops (reset by
-``RC_C`` or ``RC_H``), with a third for the previous sample.
+``RC_C``, or by ``RC_H`` extended by ``HC_H``), with a third for the previous
+sample.
 
 * A rise of the synchronized ENABLE seen while the core is not running loads
   the core's copies of OCCASION, STREAMS, SCALE, ZONE, TH_NOISE, TH_DET,
@@ -469,14 +520,15 @@ mean        lags 0 to 255 read at edges ``Q + tau``; ``S_tot`` is their sum
 noise       lags 0 to 255 read at edges ``Q + 264 + tau``; ``S_n`` and
             ``N_n`` are the sum and count of lags with
             ``e * 65536 < TH_NOISE * S_tot``
-zones       zone ``v`` reads lags ``v * ZONE_LEN + j``, ``j = 0 ..
-            ZONE_LEN-1``, at edges ``Z_v + j``, with ``Z_0 = Q + 528``
+zones       zone ``v`` reads lags ``(3 - v * ZONE_LEN + j) mod 256``,
+            ``j = 0 .. ZONE_LEN-1``, at edges ``Z_v + j``, with
+            ``Z_0 = Q + 528``
 ==========  ===============================================================
 
 If ``N_n = 0``, the noise floor is the mean, and ``S_n = S_tot``,
 ``N_n = 256`` are used. The zone maximum ``zmax`` is the largest energy of the
-zone, and its lag is the lowest lag holding it. The zone reports a preamble
-when::
+zone, and its offset is the lowest ``j`` holding it. The zone reports a
+preamble when::
 
   zmax * N_n * 256 > TH_DET * S_n     and     zmax > DET_FLOOR
 
@@ -488,6 +540,22 @@ paper uses. TH_NOISE and TH_DET are unsigned with 8 fraction bits. Because both
 comparisons are made by cross-multiplication, the mean and the noise floor
 keep all their fraction bits and nothing is rounded. DET_FLOOR is at least 1,
 so a silent input (all energies zero) reports nothing.
+
+Zone ``v`` holds preamble ``v`` of the root. TS 38.211, section 6.3.3.1,
+builds preamble ``v`` as the root advanced by ``v * N_CS`` of its 139 samples,
+and the robust-receiver paper, section III, equation (2), builds it the same
+way. Against the root's replica its correlation therefore peaks
+``v * N_CS * 256 / 139`` lags before the lag of the root itself, and the
+round-trip delay moves the peak to higher lags. ZONE_LEN is
+``N_CS * 256 / 139`` rounded up. The front end delays the signal by 51.5 input
+samples against the flagged sample, which is 3.22 decimated samples.
+Decimated sample 0 is computed once input sample 15 has arrived, and the CIC
+decimator and the FIR centre it 10.5 and 56 input samples earlier. Zone 0
+therefore starts at lag 3. A preamble ``v`` that arrives ``d`` decimated
+samples after the flagged input sample peaks at offset
+``j = d + 0.22 + v * (ZONE_LEN - N_CS * 256 / 139)`` of zone ``v``. The
+rounding up keeps ``j`` at or above ``d``, so a preamble at zero delay never
+falls into the zone below.
 
 The decision for zone ``v`` is taken at edge ``C_v = Z_v + ZONE_LEN + 4``. A
 detection record is pushed into the report buffer at ``C_v``, or at the first
@@ -511,7 +579,8 @@ Report records
 
 The record formats are given in the interface description. A detection
 record carries the preamble index ``r * ZONES + v``, the timing advance (the
-peak lag minus ``v * ZONE_LEN``), the occasion number and ``zmax``. An
+offset ``j`` of the peak in its zone, in decimated samples after the flagged
+input sample), the occasion number and ``zmax``. An
 end-of-occasion record carries the drop count, the occasion number and the
 number of detection records of the occasion that were pushed.
 
@@ -620,7 +689,10 @@ Root load
 
 The hclk side holds ROOT_ADDR and the 64-bit word in registers and raises a
 request level. The request is synchronized into the core by two flip-flops,
-with a third for its previous value. On a rise seen in cycle ``c``:
+with a third for its previous value. The core side of this crossing and of the
+counter crossing is reset by ``RC_C`` extended by ``HC_F``, or by ``RC_H``
+extended by ``HC_H``, so it leaves reset only after the hclk side has cleared
+the request. On a rise seen in cycle ``c``:
 
 * if the core is not running and the synchronized ENABLE is low, the word is
   written into the replica store at edge ``c + 1``, and the acknowledge rises
@@ -698,7 +770,14 @@ a transfer is taken when ``hsel`` is high and ``htrans`` is NONSEQ or SEQ. The
 address-phase registers have no reset. ``hready`` is the bus's HREADY, low
 while any slave inserts wait states, and an address phase held on the bus
 through another slave's wait states is taken at the edge at which ``hready``
-is high. Masters keep ``htrans`` IDLE while ``hresetn`` is low.
+is high. Masters keep ``htrans`` IDLE while ``hresetn`` is low. A data phase
+lasts until the slave ends it with ``hreadyout`` high, also when a fabric
+reset makes the bus move on: ``hready`` does not end it. A data phase cut
+short by a fabric reset ends, with ``hreadyout`` high, when ``RH_H`` asserts,
+and the registers take their reset values. A root write in it may or may not
+reach the replica store. A transfer taken after ``hresetn`` rises but before
+``RH_H`` asserts is ended in the same way, which a master reset by the same
+pin never meets.
 
 In the data phase:
 
@@ -1372,19 +1451,29 @@ refused_config    AHB-Lite errors and waits, unused bits, refused writes and
 silence           all-zero input, noise of one LSB, full-scale squares under
                   the NCO, and a peak on lag 0
 multi_preamble    several preambles and zones, streams that join later or
-                  lag, FIFO discards, and the report link held
+                  lag, FIFO discards, the report link held, and preambles 3
+                  and 1 of ZC root 25 made at the input rate, each strongest
+                  in its own zone at its delay
 enable_toggle     the 16-cycle wait after a CTRL write, short ENABLE pulses,
                   and stops in mid-occasion and with a flag in the front end
 reset_sample      sample resets in an occasion and between a flag and its
                   decimated sample, one-cycle sample resets in ``test_mode``
                   at every edge between a flagged decimation's last input
-                  sample and its FIFO write (each stream alone), and silence
-                  played from the filter state that such a reset leaves
+                  sample and its FIFO write (each stream alone), silence
+                  played from the filter state that such a reset leaves, and
+                  pulses of 0.3 to 24.4 ns within 0.9 us of an occasion's
+                  start, after which only the next flagged occasion is
+                  reported
 reset_core        core resets during a job, during root writes and with a
-                  flag waiting at the port, and a one-cycle core reset in
-                  ``test_mode`` at a hand-over
+                  flag waiting at the port, a one-cycle core reset in
+                  ``test_mode`` at a hand-over, and pulses of 0.3 to 24.4 ns
+                  within 0.9 us of an occasion's start, after which only the
+                  next flagged occasion is reported, as number 0
 reset_fabric      fabric resets while an occasion is combined and correlated,
-                  and transfers taken in the first cycle after them
+                  transfers taken in the first cycle after them, pulses of
+                  0.3 to 24.4 ns in traffic and while stopped, and pulses of
+                  0.3 and 1 ns inside a root write, after which every zone
+                  maximum of roots 0 to 3 is that of the intended replicas
 backpressure      the report link held across occasions, drops up to the
                   occasion-number wrap (occasion 1 reported, 254 dropped,
                   occasion 256 reported as 0) and past the saturation of the
@@ -1419,7 +1508,9 @@ backpressure      a muted root under a held report link, and the occasion
 ================  ==========================================================
 
 Coverage and mutants are measured by the sign-off command on the RTL with
-all runs together. The figures below are from run M17 (see the run records).
+all runs together. The figures below are from run M17 (see the run records),
+except the simulated time, which is that of the runs with the short reset
+pulses and the ZC root 25 preambles.
 
 ==========================  =================================  ==========
 figure                      value                              limit
@@ -1428,7 +1519,7 @@ line coverage               99.63% (1,359 of 1,364)            90%
 branch coverage             99.35% (761 of 766)                90%
 mutants, all modules        27 of 30 caught                    26
 mutants, control logic      20 of 20 caught                    14
-simulated time, all runs    4,737 us
+simulated time, all runs    5,550 us
 ==========================  =================================  ==========
 
 Three mutants of the draw survive. Each is equivalent at 12 lanes, as
