@@ -59,12 +59,14 @@ estimate_parasitics -global_routing
 timing_summary routed_est $layout/global_route_before_repair.rpt
 
 # repair on the routes
-# Repairs reroute only the nets that they touch.
+# Repairs reroute only the nets that they touch. A fifth of each slew limit
+# is kept for the detailed routes, as at the tree: without it a buffer on
+# test_mode's ten far loads came out at 414 ps against the cells' 320 ps.
 set hold_margin 10
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_design -slew_margin 20
 repair_timing -hold -hold_margin $hold_margin
 if {$::env(PORT_BUFFER_UM) ne ""} {
   source flow/port_buffers.tcl
