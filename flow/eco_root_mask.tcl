@@ -481,6 +481,22 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
+# The repairs can shift a cell of 1.0 that is dont_touch, so every such cell
+# goes back to its place before the new cells are legalized.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr restored
+    }
+  }
+}
+puts "eco: $restored cells of 1.0 put back in place"
+
 # legal placement of the new cells
 # The cells of 1.0 are locked, so that only new cells move.
 set locked {}

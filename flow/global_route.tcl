@@ -68,6 +68,13 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin 20
 repair_timing -hold -hold_margin $hold_margin
+
+# test_mode is a constant in both modes, so the timer gives its nets no slew
+# and repair never sees them, but sign-off checks their slew all the same.
+# Its nets are repaired once more with the constant lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20
+read_modes_again
 if {$::env(PORT_BUFFER_UM) ne ""} {
   source flow/port_buffers.tcl
 }
