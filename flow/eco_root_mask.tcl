@@ -441,6 +441,7 @@ for {set index 0} {$index < 16} {incr index} {
   puts "eco: chain $index of $clock, [llength $flops] flops"
 }
 
+set stitch_nets {}
 foreach clock {hclk core_clk} {
   set chain [lindex [lsort -integer -index 0 [lsearch -all -inline -index 2 $chains $clock]] 0]
   lassign $chain length index chain_clock end last
@@ -448,6 +449,7 @@ foreach clock {hclk core_clk} {
     expr {([string match registers.* $name] ? "hclk" : "core_clk") eq $clock ? [list $name [lindex [cell_centre [instance $name]] 0]] : [continue]}
   }]]
   set previous [$end getNet]
+  lappend stitch_nets [$previous getName]
   foreach member $members {
     set inst [instance [lindex $member 0]]
     [$inst findITerm SI] connect $previous
@@ -460,7 +462,9 @@ foreach clock {hclk core_clk} {
 
 # repair of the new nets
 # The old cells and nets are marked dont_touch, so repair sizes and buffers
-# only what the change added.
+# only what the change added. The nets at which the chains were cut stay
+# free: each now also reaches the first new flop, which can lie far from
+# the old chain end and its small driver.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]]} {
@@ -469,7 +473,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[dict exists $nets_before [$net getName]]} {
+  if {[dict exists $nets_before [$net getName]] && [lsearch -exact $stitch_nets [$net getName]] < 0} {
     $net setDoNotTouch 1
     lappend held $net
   }
