@@ -1465,10 +1465,13 @@ reset_sample      sample resets in an occasion and between a flag and its
                   start, after which only the next flagged occasion is
                   reported
 reset_core        core resets during a job, during root writes and with a
-                  flag waiting at the port, a one-cycle core reset in
-                  ``test_mode`` at a hand-over, and pulses of 0.3 to 24.4 ns
-                  within 0.9 us of an occasion's start, after which only the
-                  next flagged occasion is reported, as number 0
+                  flag waiting at the port, root writes taken at the edge at
+                  which ``RH_C`` releases, at a phase at which the hold
+                  ``HC_F`` adds a cycle to the data phase and at one at which
+                  it adds none, a one-cycle core reset in ``test_mode`` at a
+                  hand-over, and pulses of 0.3 to 24.4 ns within 0.9 us of an
+                  occasion's start, after which only the next flagged
+                  occasion is reported, as number 0
 reset_fabric      fabric resets while an occasion is combined and correlated,
                   transfers taken in the first cycle after them, pulses of
                   0.3 to 24.4 ns in traffic and while stopped, and pulses of
