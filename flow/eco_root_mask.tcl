@@ -449,7 +449,7 @@ foreach clock {hclk core_clk} {
     expr {([string match registers.* $name] ? "hclk" : "core_clk") eq $clock ? [list $name [lindex [cell_centre [instance $name]] 0]] : [continue]}
   }]]
   set previous [$end getNet]
-  lappend stitch_nets [$previous getName]
+  lappend stitch_nets [$previous getName] [[[$last findITerm SE] getNet] getName]
   foreach member $members {
     set inst [instance [lindex $member 0]]
     [$inst findITerm SI] connect $previous
@@ -462,9 +462,11 @@ foreach clock {hclk core_clk} {
 
 # repair of the new nets
 # The old cells and nets are marked dont_touch, so repair sizes and buffers
-# only what the change added. The nets at which the chains were cut stay
-# free: each now also reaches the first new flop, which can lie far from
-# the old chain end and its small driver.
+# only what the change added. The nets at which the chains were cut, and
+# the scan enable leaves that the new flops join, stay free: they now also
+# reach new flops, which can lie far from their old loads and small
+# drivers. scan_en is a constant in both modes, so its case analysis is
+# lifted for the slew repair, which would not see its nets otherwise.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]]} {
@@ -479,7 +481,10 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_modes_again
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 foreach object $held {
   $object setDoNotTouch 0
