@@ -3,8 +3,9 @@ Releases
 
 Alunite-PRACH is one flat ASAP7 layout of the PRACH detector with 22 SRAM
 macros. Each release is a sign-off level of its own, with its configuration
-in ``signoff/``. Releases 1.1 and 1.2 rebuild the layouts of the earlier
-releases byte for byte.
+in ``signoff/``. Releases 1.1 to 1.3 rebuilt the layouts of the earlier
+releases byte for byte. The port repairs after release 1.3 change the RTL of
+every level, so every layout is built afresh with them.
 
 =======  =================  ===========  ==========================================
 release  level              commit       sign-off runs
@@ -13,6 +14,8 @@ release  level              commit       sign-off runs
 1.1      ``prach_eco``      ``87d4982``  N2 (record, ``464c79a``), F19 (release)
 1.2      ``prach_1g1``      ``727d757``  K6 (record, ``a2a2a7a``), F20 (release)
 1.3      ``prach_compact``  ``c86c775``  D2 (record, ``beaca15``), F21 (release)
+repairs  all four levels    not yet      H5 to H7 (record), P2 (partial); no
+                            released     release run
 =======  =================  ===========  ==========================================
 
 Release 1.0
@@ -136,6 +139,37 @@ holds that figure, the outline in sites and rows and the aspect. The band
 between the energy rows came out at 60.5% after the first global
 placement, 0.5 points over the plan.
 
+Port repairs after release 1.3
+------------------------------
+
+Four faults were found at the ports of every level, each with a failing
+case: short core or sample resets left stale FIFO entries that started a
+false occasion, a short fabric reset during a root write overwrote root 0
+word 0, preamble indices and zones did not follow TS 38.211's cyclic
+shifts, and the abstract blocked the process-monitor corner. The repairs are
+in the RTL of every level, the reference model, the testbench, the
+abstract's script and the documents:
+
+* five reset holds keep the faster half of each crossing in reset until the
+  slower domain's reset of the same pin has come and gone, and the FIFOs
+  read as empty while their read sides are in reset;
+* zone ``v`` reads lags ``(3 - v * ZONE_LEN + j) mod 256``, and the timing
+  advance is ``j``, the arrival in decimated samples after the flagged
+  input sample;
+* the abstract leaves the corner free below M8 and draws the footprint on
+  the layer OVERLAP, which ``prach_overlap.lef`` defines.
+
+Because the RTL changed, no level keeps its layout. The 1.0 layout was
+built afresh from the repaired RTL, the ECO script of release 1.1 was
+applied to it again, and the grade and the derivative were built afresh
+from the repaired 1.1 sources. The flow gained three mends on the way: the
+slew repair after global routing runs once more with test_mode's constant
+lifted, the derivative keeps a fifth of M6 in reserve at global route, and
+the ECO script puts the cells of 1.0 back in place and leaves the nets where
+it joins the scan chains and their enables free for repair.
+``runs/port_repairs.rst`` records the faults, the tests that failed before
+the repairs, and the runs.
+
 Known weaknesses
 ----------------
 
@@ -182,7 +216,9 @@ Known weaknesses
 * The ECO level's equivalence check proves the lanes' product registers only
   with ``patience = 4`` (2,366 s into N2, 2,140 s into F19), because the
   patched synthesis maps the multipliers in another structure than the 1.0
-  netlist that the layout keeps. The own check ``eco-equivalence`` proves the
+  netlist that the layout keeps. On the repaired layout 146 of them were
+  undecided at ``patience = 4`` (H6) and 5 at 8 (P3), and the patience is now
+  16, which no run has tried. The own check ``eco-equivalence`` proves the
   routed ECO netlist equal to the patched RTL in under two minutes.
 * The 1.1 testbench's 12 runs took 31.3 to 44.2 s together on the RTL at
   core periods from 0.9 to 1.0 ns (Q1), over the 40 s that the sign-off
@@ -197,8 +233,24 @@ Known weaknesses
   2 ps (0.902 or 0.906 ns, say), some core_clk and hclk rising edges meet
   and the testbench only prints a note. The 1.0 bench passed on the RTL at
   0.902 and 0.906 ns. No netlist was simulated at such a period.
-* The abstract check compares the cells' LEF geometry, not their GDS, and
-  does not compare the DEF's own blockages (the keep-out) with the LEF.
+* The abstract check compares the cells' LEF geometry, not their GDS.
+* The reset holds cover one pulse at a time. Two pulses on one pin within
+  about three periods of the slower clock can release the faster half of a
+  crossing for one slow cycle between the slower domain's two resets (99 of
+  700 pulse pairs against the sample domain and 29 of 3,000 against hclk in
+  a sweep of the RTL). A decimated sample written into a FIFO in that cycle
+  leaves its pointers apart after the second reset.
+* A transfer that the slave takes after ``hresetn`` rises but before its
+  registers' reset asserts is ended without effect, which a master reset by
+  the same pin never meets. The model's handling of a data phase that a
+  fabric reset cuts with ``hready`` low was exercised by a probe, not by the
+  bench.
+* Hold in shift mode at FF is +1.3 ps in 1.0 (H5): the port ``scan_in[6]``
+  into the head of its chain, a lane product register.
+* A bench run on the RTL started from all ones stops at 2 ns on the
+  assertion in ``prach_energy_buffer.sv`` line 114. The sign-off runs the
+  bench on the RTL from its own start and the netlists from all ones, and
+  both pass.
 * The grade's SLVT plan takes the cones below 15 ps at placement, a margin
   drawn from one run, the 13 ps that F19's 1.0 layout lost from placement
   to global routing. The grade's hold slack at FF is +9.5 ps (K6), like

@@ -1,4 +1,4 @@
-CI time (C0 to C10, T1, T2, T3)
+CI time (C0 to C12, T1, T2, T3)
 ===============================
 
 Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
@@ -392,14 +392,30 @@ exceptions`` on the pending row of ``signoff/pending``, which was tried
 again here: the sign-off command still fails the two test-port false paths
 on the unstitched netlist.
 
+C11 and C12: CI of the port repairs
+-----------------------------------
+
+C11 (commit ``9e33176``, 5 cores) and C12 (``9eba986``, 4 cores) ran on
+clean clones beside the layout builds and whole sign-offs of the repaired
+levels, with a load of 14 to 17 on the machine's 15 cores. Both passed 15 of
+15 steps, in 1,842 and 1,826 s. In C12 the function checks of level
+``prach`` took 1,584 s on 2 cores, of which the mutants took about 1,150 s
+after the bench (413 s), and the three early sign-offs 635, 634 and 615 s.
+The mutants of C12 left 3 of 30, the three of every earlier run; those of
+C11 had left a fourth, in the reset hold ``HC_F``, which C12's testbench
+kills. The ECO level's early run still ends ``open: exceptions`` on its
+pending row. The times were taken on a loaded machine and are not
+comparable with C10's.
+
 Open
 ----
 
 * The early sign-off of E12 (``runs/placement_12.rst``) took 1,719 s with 4
   jobs, against 966 s in C0. The reason for the difference was not looked
   into.
-* CI is over its aim of 20 minutes (C10, 1,769 s); the three early
-  sign-offs and the mutants set the time.
+* CI is over its aim of 20 minutes (C10, 1,769 s on 8 cores; C12, 1,826 s
+  on 4 cores beside a sign-off); the three early sign-offs and the mutants
+  set the time.
 * Whether the function checks keep to their job count inside the simulator
   builds was not looked at. Single-core probes ran on other cores during
   C0's early sign-off.

@@ -588,6 +588,133 @@ macros over the core.
      - 0
      - 59,978 placed cells (derivative), die 29,971 um2
 
+   * - C11
+     - ``9e33176``
+     - CI of the port repairs, 5 cores beside the layout runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,842 s, 15 of 15 steps passed
+   * - H0
+     - ``5df9698``
+     - port repairs: the four levels built afresh, after the derivative's
+       M6 reserve and the ECO script's reset gate
+     - +33.0 ps (1.0, flow report)
+     - 0
+     - +10.3 ps (1.0, flow report)
+     - 0
+     - 0
+     - 54,671 cells synthesized (1.0, own count)
+   * - H1
+     - ``337de92``
+     - 1.0: whole sign-off, failed electrical (test_mode buffer, 414 ps of
+       slew), stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - H2
+     - ``40cf557``
+     - 1.0: whole sign-off after a 20% slew margin, failed electrical as
+       H1, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P1
+     - ``40cf557``
+     - ECO: partial sign-off of the layout checks, failed frozen placement
+       (4 cells of 1.0 moved), stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - H3
+     - ``5df9698``
+     - 1.0: whole sign-off, every check passed up to its mutation step,
+       stopped because the testbench was changing in its checkout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - H4
+     - ``5df9698``
+     - ECO: whole sign-off, failed electrical (the stitch nets, 525 ps),
+       stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - H5
+     - ``5907d47``
+     - 1.0: whole sign-off with ``--record``, SIGNOFF PASS (28 passed)
+     - +43.9 ps
+     - 0
+     - +9.2 ps func, +1.3 ps shift
+     - 0
+     - 0
+     - 59,941 placed cells, 54.39%
+   * - C12
+     - ``9eba986``
+     - CI with the test that kills the HC_F mutant, 4 cores beside a
+       sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,826 s, 15 of 15 steps passed, 27 of 30 mutants
+   * - H6
+     - ``7daea58``
+     - ECO: whole sign-off with ``--record``, 29 passed, equivalence ended
+       in an error (146 lane product registers undecided)
+     - +43.9 ps
+     - 0
+     - +6.6 ps func, +1.1 ps shift
+     - 0
+     - 0
+     - 60,103 placed cells, 162 added
+   * - H7
+     - ``7daea58``
+     - grade: whole sign-off with ``--record``, SIGNOFF PASS (30 passed)
+     - +24.0 ps at 0.909 ns
+     - 0
+     - +9.9 ps func, +7.0 ps shift
+     - 0
+     - 0
+     - 60,203 placed cells
+   * - P2
+     - ``7daea58``
+     - derivative: partial sign-off of the layout checks, 15 of 15 passed
+     - +29.8 ps
+     - 0
+     - +10.0 ps func, +9.0 ps shift
+     - 0
+     - 0
+     - 59,582 placed cells, die 29,971 um2
+   * - P3
+     - ``7daea58``
+     - ECO: equivalence alone at patience 8, 5 lane product registers still
+       undecided after 2,160 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Records
 -------
 
@@ -610,7 +737,7 @@ Records
 * ``runs/release_18.rst``: F18, the release run of release 1.0.
 * ``runs/energy_banks_17.rst``: the rebanked energy buffers in F17, their
   paths, the withdrawn shape and the model match.
-* ``runs/ci_time.rst``: C0 to C8, T1, T2 and T3, the CI step times, the
+* ``runs/ci_time.rst``: C0 to C12, T1, T2 and T3, the CI step times, the
   cause of the early sign-off's time and the branches side by side, the
   grade's among them.
 * ``runs/eco_root_mask.rst``: N1 and N2, the ROOT_MASK engineering change
@@ -629,5 +756,7 @@ Records
 * ``runs/compact_closure.rst``: D0 to D2, the closure of the area-recovery
   derivative, with its first global placement, the attempt D1 and the
   closed layout's worst paths.
+* ``runs/port_repairs.rst``: H0 to H8, P1 to P3, the port repairs at every
+  level and their sign-off runs.
 * ``runs/release_21.rst``: F21, the release run of release 1.3, with the
   derivative against 1.1.

@@ -1,32 +1,32 @@
 name,figure,value
-prach,bench_group_cycles,195479
-prach,cell_area_um2,8913.77
+prach,bench_group_cycles,195480
+prach,cell_area_um2,8948.08
 prach,core_area_um2,35631.8
 prach,die_area_um2,37314.9
-prach,excepted_endpoints,18496
+prach,excepted_endpoints,19706
 prach,exceptions,10
-prach,hold_slack_ns,0.009292
+prach,hold_slack_ns,0.001253
 prach,max_delays_ns,21.638
 prach,period_ns,1
-prach,power_mw,122.766
-prach,setup_slack_ns,0.036074
-prach,synth_cells,54795
-prach,timed_endpoints,41488
-prach,wire_length_um,321379
+prach,power_mw,122.975
+prach,setup_slack_ns,0.043932
+prach,synth_cells,54804
+prach,timed_endpoints,41600
+prach,wire_length_um,327696
 prach_1g1,bench_group_cycles,195496
-prach_1g1,cell_area_um2,8945.46
+prach_1g1,cell_area_um2,8986.92
 prach_1g1,core_area_um2,35631.8
 prach_1g1,die_area_um2,37314.9
-prach_1g1,excepted_endpoints,18262
+prach_1g1,excepted_endpoints,19768
 prach_1g1,exceptions,10
-prach_1g1,hold_slack_ns,0.009532
+prach_1g1,hold_slack_ns,0.006995
 prach_1g1,max_delays_ns,21.547
 prach_1g1,period_ns,0.909
-prach_1g1,power_mw,134.183
-prach_1g1,setup_slack_ns,0.03129
-prach_1g1,synth_cells,54997
-prach_1g1,timed_endpoints,41556
-prach_1g1,wire_length_um,318496
+prach_1g1,power_mw,134.125
+prach_1g1,setup_slack_ns,0.023989
+prach_1g1,synth_cells,55514
+prach_1g1,timed_endpoints,41668
+prach_1g1,wire_length_um,322271
 prach_compact,bench_group_cycles,195479
 prach_compact,cell_area_um2,8922.93
 prach_compact,core_area_um2,28464.2
@@ -41,17 +41,17 @@ prach_compact,setup_slack_ns,0.03825
 prach_compact,synth_cells,54790
 prach_compact,timed_endpoints,41556
 prach_compact,wire_length_um,325800
-prach_eco,bench_group_cycles,195479
-prach_eco,cell_area_um2,8931.31
+prach_eco,bench_group_cycles,195480
+prach_eco,cell_area_um2,8966.44
 prach_eco,core_area_um2,35631.8
 prach_eco,die_area_um2,37314.9
-prach_eco,excepted_endpoints,18544
+prach_eco,excepted_endpoints,19770
 prach_eco,exceptions,10
-prach_eco,hold_slack_ns,0.009292
+prach_eco,hold_slack_ns,0.001081
 prach_eco,max_delays_ns,21.638
 prach_eco,period_ns,1
-prach_eco,power_mw,122.79
-prach_eco,setup_slack_ns,0.03151
-prach_eco,synth_cells,54790
-prach_eco,timed_endpoints,41556
-prach_eco,wire_length_um,323532
+prach_eco,power_mw,122.999
+prach_eco,setup_slack_ns,0.043932
+prach_eco,synth_cells,54912
+prach_eco,timed_endpoints,41668
+prach_eco,wire_length_um,329810

@@ -2,8 +2,10 @@ include = ["signoff/prach.limits.toml", "signoff/prach_design.toml", "signoff/ro
 design = "build/eco/src/design.json"
 
 # the multipliers of the lanes come out of the patched synthesis in another
-# structure than in the 1.0 layout, and their proofs need longer
-patience = 4
+# structure than in the 1.0 layout, and their proofs need longer; on the
+# repaired layout 146 of them were still undecided at 4 times the time-out,
+# and 5 at 8 times
+patience = 16
 
 [vars]
 synth = "build/eco/synth"
