@@ -14,7 +14,7 @@ release  level              commit       sign-off runs
 1.1      ``prach_eco``      ``87d4982``  N2 (record, ``464c79a``), F19 (release)
 1.2      ``prach_1g1``      ``727d757``  K6 (record, ``a2a2a7a``), F20 (release)
 1.3      ``prach_compact``  ``c86c775``  D2 (record, ``beaca15``), F21 (release)
-repairs  all four levels    not yet      H5 to H7 (record), P2 (partial); no
+repairs  all four levels    not yet      H5 to H8 (record), P2 (partial); no
                             released     release run
 =======  =================  ===========  ==========================================
 

@@ -211,6 +211,10 @@ H7, level ``prach_1g1`` at ``7daea58``, passed every check that applies:
    PASS  faults       4 of 4 items passed, 502 s
    SIGNOFF PASS prach_1g1: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+H8, level ``prach_compact`` at ``7daea58``, the derivative's whole run after
+P2, passed every check that applies (SIGNOFF PASS, 30 passed), with setup
++29.8 ps at SS and hold +10.0 ps at FF in func and +9.0 ps in shift, and 27 of 30 mutants.
+
 P2 is a partial sign-off of the derivative's repaired layout at
 ``7daea58``, with the layout checks only (frozen, equiv, lvs, parasitics,
 electrical, corners, slack, clocks, grid, crossings, placement, routing,

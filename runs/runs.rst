@@ -704,6 +704,16 @@ macros over the core.
      - 0
      - 0
      - 59,582 placed cells, die 29,971 um2
+   * - H8
+     - ``7daea58``
+     - derivative: whole sign-off with ``--record``, SIGNOFF PASS (30
+       passed)
+     - +29.8 ps
+     - 0
+     - +10.0 ps func, +9.0 ps shift
+     - 0
+     - 0
+     - 59,582 placed cells, die 29,971 um2
    * - P3
      - ``7daea58``
      - ECO: equivalence alone at patience 8, 5 lane product registers still

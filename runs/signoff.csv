@@ -27,20 +27,20 @@ prach_1g1,setup_slack_ns,0.023989
 prach_1g1,synth_cells,55514
 prach_1g1,timed_endpoints,41668
 prach_1g1,wire_length_um,322271
-prach_compact,bench_group_cycles,195479
-prach_compact,cell_area_um2,8922.93
+prach_compact,bench_group_cycles,195480
+prach_compact,cell_area_um2,8922.06
 prach_compact,core_area_um2,28464.2
 prach_compact,die_area_um2,29970.8
-prach_compact,excepted_endpoints,18262
+prach_compact,excepted_endpoints,19768
 prach_compact,exceptions,10
-prach_compact,hold_slack_ns,0.00991
+prach_compact,hold_slack_ns,0.008978
 prach_compact,max_delays_ns,21.638
 prach_compact,period_ns,1
-prach_compact,power_mw,122.882
-prach_compact,setup_slack_ns,0.03825
-prach_compact,synth_cells,54790
-prach_compact,timed_endpoints,41556
-prach_compact,wire_length_um,325800
+prach_compact,power_mw,122.961
+prach_compact,setup_slack_ns,0.029804
+prach_compact,synth_cells,54912
+prach_compact,timed_endpoints,41668
+prach_compact,wire_length_um,327335
 prach_eco,bench_group_cycles,195480
 prach_eco,cell_area_um2,8966.44
 prach_eco,core_area_um2,35631.8
