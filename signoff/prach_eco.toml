@@ -4,7 +4,7 @@ design = "build/eco/src/design.json"
 # the multipliers of the lanes come out of the patched synthesis in another
 # structure than in the 1.0 layout, and their proofs need longer; on the
 # repaired layout 146 of them were still undecided at 4 times the time-out,
-# and 5 at 8 times
+# and 5 at 8 and at 16 times, which signoff/pending lists
 patience = 16
 
 [vars]
