@@ -74,9 +74,10 @@ on the 1.0 layout, and the 1.1 figures follow the table.
 
 On the layouts with the port repairs the views of all four levels passed
 the seven checks again, the abstract with the keep-out left free (own checks
-beside H5 to H7 and P2; the 1.0 models within 5 ps of flat timing in both
-modes, and the parasitics annotating 67,645 nets). The views of release 1.1
-passed the same seven checks in V19. Their models
+beside H5 to H7 and P2, and again on the layouts of J0; the 1.0 models
+within 5 ps of flat timing in both modes, and the parasitics annotating
+67,645 nets). The views of release 1.1 passed the same seven checks in V19.
+Their models
 lie within -2.21 to +1.56 ps of flat timing in func and -4.22 to +3.53 ps in
 shift, and their parasitics annotate 67,494 nets. Port timing and pins are
 those of 1.0, because the ECO changes no port and moves no pin.

@@ -14,8 +14,8 @@ release  level              commit       sign-off runs
 1.1      ``prach_eco``      ``87d4982``  N2 (record, ``464c79a``), F19 (release)
 1.2      ``prach_1g1``      ``727d757``  K6 (record, ``a2a2a7a``), F20 (release)
 1.3      ``prach_compact``  ``c86c775``  D2 (record, ``beaca15``), F21 (release)
-repairs  all four levels    not yet      H5 to H8 (record), P2 (partial); no
-                            released     release run
+repairs  all four levels    not yet      H5 to H8 (record); J2, J4, J5
+                            released     (release bars), J3 (ECO, open)
 =======  =================  ===========  ==========================================
 
 Release 1.0
@@ -170,6 +170,15 @@ it joins the scan chains and their enables free for repair.
 ``runs/port_repairs.rst`` records the faults, the tests that failed before
 the repairs, and the runs.
 
+On one build of the four repaired layouts from an empty folder, the whole
+sign-off with the release bars gave SIGNOFF PASS at ``prach`` (J2),
+``prach_1g1`` (J4) and ``prach_compact`` (J5), run one level at a time. The
+ECO level's whole run (J3) passed every other check and ended SIGNOFF OPEN
+on its equivalence item, a fault of the command listed in
+``signoff/pending``, for which the own equivalence check stands in. The
+repairs are therefore not released, and no ``make signoff`` of all four
+levels has been made.
+
 Known weaknesses
 ----------------
 
@@ -212,13 +221,15 @@ Known weaknesses
   false paths as matching no path, which the command's help says it does not
   judge with unstitched chains. The row stands in ``signoff/pending`` with a
   ``tool:`` reason, and the whole run judges the exceptions on the stitched
-  layout, where they passed (N2, F19).
+  layout, where they passed (N2, F19, J3). J0 tried the early run again
+  and it still fails.
 * The ECO level's equivalence check proves the lanes' product registers only
   with ``patience = 4`` (2,366 s into N2, 2,140 s into F19), because the
   patched synthesis maps the multipliers in another structure than the 1.0
   netlist that the layout keeps. On the repaired layout 146 of them were
-  undecided at ``patience = 4`` (H6) and 5 at 8 (P3), and the patience is now
-  16, which no run has tried. The own check ``eco-equivalence`` proves the
+  undecided at ``patience = 4`` (H6), and 5 at 8 (P3) and at 16 (J1, J3).
+  The item stands in ``signoff/pending`` with a ``tool:`` reason, so the ECO
+  level is not signed off, and the own check ``eco-equivalence`` proves the
   routed ECO netlist equal to the patched RTL in under two minutes.
 * The 1.1 testbench's 12 runs took 31.3 to 44.2 s together on the RTL at
   core periods from 0.9 to 1.0 ns (Q1), over the 40 s that the sign-off
@@ -245,8 +256,8 @@ Known weaknesses
   the same pin never meets. The model's handling of a data phase that a
   fabric reset cuts with ``hready`` low was exercised by a probe, not by the
   bench.
-* Hold in shift mode at FF is +1.3 ps in 1.0 (H5): the port ``scan_in[6]``
-  into the head of its chain, a lane product register.
+* Hold in shift mode at FF is +1.3 ps in 1.0 (H5, J2): the port
+  ``scan_in[6]`` into the head of its chain, a lane product register.
 * A bench run on the RTL started from all ones stops at 2 ns on the
   assertion in ``prach_energy_buffer.sv`` line 114. The sign-off runs the
   bench on the RTL from its own start and the netlists from all ones, and

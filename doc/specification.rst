@@ -1513,7 +1513,7 @@ backpressure      a muted root under a held report link, and the occasion
 Coverage and mutants are measured by the sign-off command on the RTL with
 all runs together. The figures below are from run M17 (see the run records),
 except the simulated time, which is that of the bench with the port repairs'
-tests (H5).
+tests (H5 and J2).
 
 ==========================  =================================  ==========
 figure                      value                              limit

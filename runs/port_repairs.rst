@@ -1,5 +1,5 @@
-Port repairs: reset holds, zones and the abstract (H0 to H8, P1 to P3)
-=======================================================================
+Port repairs: reset holds, zones and the abstract (H0 to H8, P1 to P3, J0 to J5)
+================================================================================
 
 Four faults were found at the ports of every level, with a failing case for
 each: stale FIFO entries after a short core or sample reset, a root word
@@ -196,10 +196,10 @@ The undecided registers are the lanes' product registers, whose proofs
 already needed ``patience = 4`` in release 1.1, because the patched
 synthesis maps the multipliers in another structure than the 1.0 netlist
 that the layout keeps. A partial run of the check alone at patience 8 (P3)
-left 5 of them undecided after 2,160 s, so the ECO level's patience is now
-16, which no run has tried yet. The own check ``eco-equivalence`` proved the
-routed ECO netlist equal to the patched RTL in 119 s, after seeing the 1.0
-netlist refused.
+left 5 of them undecided after 2,160 s, so the ECO level's patience was
+raised to 16, which J1 below tried. The own check ``eco-equivalence``
+proved the routed ECO netlist equal to the patched RTL in 119 s, after
+seeing the 1.0 netlist refused.
 
 H7, level ``prach_1g1`` at ``7daea58``, passed every check that applies:
 
@@ -248,3 +248,87 @@ own checks passed at every level, on the layouts above: scan flush,
 four-state reset, reset fan-out, withdrawn memory, SLVT share (6.2% in 1.0,
 3.8% in the grade, 3.2% in the derivative), scan balance, floorplan and the
 seven view checks.
+
+Whole runs at the final sources (J0 to J5)
+------------------------------------------
+
+J0 built the four levels from an empty ``build/`` in a clean clone of
+``b692c27``, whose sources are those of ``7daea58`` with the ECO's patience
+raised to 16, in 8 min 38 s (``make -j2`` of the four back-end targets). In
+the same build the ECO's early sign-off on its synthesized netlist was
+tried again, and the ``tool:`` row of ``signoff/pending`` still stands:
+
+::
+
+   OPEN  exceptions   2 of 3 items passed, 149 s
+           fail paths: 2 of 10 exceptions match no path in any mode: set_false_path at constraints/prach_func.sdc:34, set_false_path at constraints/prach_func.sdc:36
+
+J1 and J2 ran on that build with ``--release`` and 14 jobs, one at a time.
+J2, level ``prach``, passed every check that applies, the testbench with the
+HC_F test among them:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1476 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS prach: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+J1, level ``prach_eco`` at patience 16, passed 30 checks, record and the
+four ROOT_MASK faults among them, and failed equivalence on 5 registers, as
+P3 had at patience 8, in about the same time:
+
+::
+
+   ERROR equiv        5 of 6 items passed, 2209 s
+           error registers: 5 of 9788 registers' next states are undecided: core.correlator.g_lane[0].u_lane.product_qi[8], core.correlator.g_lane[1].u_lane.product_iq[9], core.correlator.g_lane[4].u_lane.product_ii[8], core.correlator.g_lane[7].u_lane.product_ii[8], core.correlator.g_lane[7].u_lane.product_iq[8]
+   SIGNOFF FAIL prach_eco (not signed off): 30 passed; failed: equiv; not applicable: antenna, rebuilt, levels
+
+Each of the five is one bit of an 8 by 8 bit product of two lane registers,
+which the patched synthesis builds in another structure than the 1.0 layout
+that the ECO keeps. Doubling the patience no longer changed the outcome, so
+the item stands in ``signoff/pending`` with a ``tool:`` reason, and the own
+check ``eco-equivalence`` stands in for it. On J0's build that check refused
+the 1.0 routed netlist against the patched RTL and proved the ECO's routed
+netlist equivalent to it. J3, the ECO's whole run at ``3131bce`` with the
+row in place, ended open on the same five registers and passed every other
+check that applies:
+
+::
+
+   OPEN  equiv        5 of 6 items passed, 2397 s
+   SIGNOFF OPEN prach_eco (not signed off): 30 passed; open: equiv; not applicable: antenna, rebuilt, levels
+
+The layout figures of J1, J2 and J3 equal those of H5 and H6 to the last
+digit printed: setup +43.9 ps at SS, and hold at FF +9.2 ps in func and
++1.3 ps in shift in 1.0, +6.6 and +1.1 ps in the ECO. J2's mutants left 27
+of 30, where H5's left 26 before the HC_F test.
+
+J4 and J5 ran after J3 on the same build, at ``3131bce``, each with
+``--release`` and 14 jobs, and both passed every check that applies,
+record and the four ROOT_MASK faults among them:
+
+::
+
+   SIGNOFF PASS prach_1g1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS prach_compact: 31 passed; not applicable: antenna, rebuilt, levels
+
+==========================  ==========  ==========  ==========  ==========
+figure                      1.0 (J2)    ECO (J3)    grade (J4)  derivative
+                                                                (J5)
+==========================  ==========  ==========  ==========  ==========
+verdict                     PASS        OPEN        PASS        PASS
+setup at SS, func           +43.9 ps    +43.9 ps    +24.0 ps    +29.8 ps
+hold at FF, func            +9.2 ps     +6.6 ps     +9.9 ps     +10.0 ps
+hold at FF, shift           +1.3 ps     +1.1 ps     +7.0 ps     +9.0 ps
+clock skew                  35.3 ps     35.3 ps     32.2 ps     40.2 ps
+IR drop (estimate)          1.40%       1.40%       1.53%       1.78%
+mutants, all and control    27 of 30,   27 of 30,   27 of 30,   27 of 30,
+                            20 of 20    20 of 20    20 of 20    20 of 20
+run time                    24 min 47   48 min 30   34 min 28   30 min 3
+==========================  ==========  ==========  ==========  ==========
+
+The own checks passed on J0's build: ``make eco-own-checks`` beside J2 (9
+passed, then ``eco-equivalence``), and ``own-checks`` (9 passed),
+``grade-own-checks`` (9 passed) and ``compact-own-checks`` (10 passed)
+beside J3, each followed by its level's seven view checks, all passed.
+The grade's setup is at its 0.909 ns core period.

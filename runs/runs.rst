@@ -724,6 +724,64 @@ macros over the core.
      - 
      - 
      - 
+   * - J0
+     - ``b692c27``
+     - the four levels built from an empty folder in 8 min 38 s; the ECO's
+       early sign-off tried again, its ``tool:`` row still open
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - J1
+     - ``b692c27``
+     - ECO: whole sign-off with ``--release`` at patience 16, 30 passed,
+       equivalence ended in an error (5 lane product registers undecided)
+     - +43.9 ps
+     - 0
+     - +6.6 ps func, +1.1 ps shift
+     - 0
+     - 0
+     - 60,103 placed cells, 162 added
+   * - J2
+     - ``b692c27``
+     - 1.0: whole sign-off with ``--release``, SIGNOFF PASS (29 passed)
+     - +43.9 ps
+     - 0
+     - +9.2 ps func, +1.3 ps shift
+     - 0
+     - 0
+     - 59,941 placed cells, 54.39%
+   * - J3
+     - ``3131bce``
+     - ECO: whole sign-off with the equivalence row pending, SIGNOFF OPEN
+       (30 passed, equivalence open)
+     - +43.9 ps
+     - 0
+     - +6.6 ps func, +1.1 ps shift
+     - 0
+     - 0
+     - 60,103 placed cells, 162 added
+   * - J4
+     - ``3131bce``
+     - grade: whole sign-off with ``--release``, SIGNOFF PASS (31 passed)
+     - +24.0 ps at 0.909 ns
+     - 0
+     - +9.9 ps func, +7.0 ps shift
+     - 0
+     - 0
+     - 60,203 placed cells
+   * - J5
+     - ``3131bce``
+     - derivative: whole sign-off with ``--release``, SIGNOFF PASS (31
+       passed)
+     - +29.8 ps
+     - 0
+     - +10.0 ps func, +9.0 ps shift
+     - 0
+     - 0
+     - 59,582 placed cells, die 29,971 um2
 
 Records
 -------
@@ -766,7 +824,7 @@ Records
 * ``runs/compact_closure.rst``: D0 to D2, the closure of the area-recovery
   derivative, with its first global placement, the attempt D1 and the
   closed layout's worst paths.
-* ``runs/port_repairs.rst``: H0 to H8, P1 to P3, the port repairs at every
-  level and their sign-off runs.
+* ``runs/port_repairs.rst``: H0 to H8, P1 to P3 and J0 to J5, the port
+  repairs at every level and their sign-off runs.
 * ``runs/release_21.rst``: F21, the release run of release 1.3, with the
   derivative against 1.1.
