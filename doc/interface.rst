@@ -209,8 +209,13 @@ ROOT_DATA_HI write             until the     OKAY or ERROR
                                core answers
 unmapped, not 32-bit, write    0             ERROR (2 cycles)
 to a read-only register
-any, taken while the fabric    until the     then as above
-reset is still synchronizing   reset ends
+any, taken while the fabric    until the     then as above, unless it ends
+reset is still synchronizing   reset ends    before the registers enter
+                                             reset, as a read taken in the
+                                             cycle in which a short pulse
+                                             ends does. It then returns
+                                             their values from before the
+                                             reset
 =============================  ============  ================================
 
 Requests that meet
@@ -300,6 +305,11 @@ first sample after sample_rst_n ends            accepted at the first edge at
                                                 discarded until the domain has
                                                 restarted
 first AHB transfer after hresetn ends           waits until the registers are
-                                                out of reset
+                                                out of reset, unless it ends
+                                                before they enter reset, as a
+                                                read taken in the cycle in
+                                                which a short pulse ends does.
+                                                It then returns their values
+                                                from before the reset
 first report after core_rst_n ends              only after a new occasion
 ==============================================  ===============================

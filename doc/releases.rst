@@ -251,11 +251,8 @@ Known weaknesses
   700 pulse pairs against the sample domain and 29 of 3,000 against hclk in
   a sweep of the RTL). A decimated sample written into a FIFO in that cycle
   leaves its pointers apart after the second reset.
-* A transfer that the slave takes after ``hresetn`` rises but before its
-  registers' reset asserts is ended without effect, which a master reset by
-  the same pin never meets. The model's handling of a data phase that a
-  fabric reset cuts with ``hready`` low was exercised by a probe, not by the
-  bench.
+* The model's handling of a data phase that a fabric reset cuts with
+  ``hready`` low was exercised by a probe, not by the bench.
 * Hold in shift mode at FF is +1.3 ps in 1.0 (H5, J2): the port
   ``scan_in[6]`` into the head of its chain, a lane product register.
 * A bench run on the RTL started from all ones stops at 2 ns on the

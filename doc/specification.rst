@@ -776,15 +776,15 @@ reset makes the bus move on: ``hready`` does not end it. A data phase cut
 short by a fabric reset ends, with ``hreadyout`` high, when ``RH_H`` asserts,
 and the registers take their reset values. A root write in it may or may not
 reach the replica store. A transfer taken after ``hresetn`` rises but before
-``RH_H`` asserts is ended in the same way, which a master reset by the same
-pin never meets.
+``RH_H`` asserts is answered as before the reset if it ends before ``RH_H``
+asserts, as a read does, and the registers are then reset. One that is still
+under way when ``RH_H`` asserts waits, and starts again from its first cycle
+once the registers are out of reset.
 
 In the data phase:
 
-* While ``RH_H`` is asserted, ``hreadyout`` is low in a data phase. A
-  transfer taken in the first cycles after ``hresetn`` rises therefore waits
-  until the registers are out of reset, and then proceeds as below. Outside a
-  data phase ``hreadyout`` is high and ``hresp`` is low.
+* While ``RH_H`` is asserted, ``hreadyout`` is low in a data phase. Outside
+  a data phase ``hreadyout`` is high and ``hresp`` is low.
 * A read of a mapped register completes with no wait state. ``hrdata`` shows
   the register in the data phase and is undefined in other cycles.
 * A write has one wait state, with ``hreadyout`` and ``hresp`` low. The write
