@@ -50,6 +50,11 @@ module prach #(
   logic              fabric_reset_core_until_fabric;
   logic              core_reset_core_until_fabric;
   logic              fabric_reset_fabric_until_sample;
+  logic              sample_reset_sample_busy;
+  logic              core_reset_sample_busy;
+  logic              fabric_reset_sample_busy;
+  logic              fabric_reset_fabric_busy;
+  logic              core_reset_fabric_busy;
 
   logic              enable;
   logic [2:0]        cfg_reps;
@@ -88,102 +93,113 @@ module prach #(
     .clk      (sample_clk),
     .rst_n    (sample_rst_n),
     .test_mode(test_mode),
-    .rst      (sample_reset_sample)
+    .rst      (sample_reset_sample),
+    .busy     (sample_reset_sample_busy)
   );
 
   prach_reset_sync rs_c (
     .clk      (sample_clk),
     .rst_n    (core_rst_n),
     .test_mode(test_mode),
-    .rst      (core_reset_sample)
+    .rst      (core_reset_sample),
+    .busy     (core_reset_sample_busy)
   );
 
   prach_reset_sync rs_h (
     .clk      (sample_clk),
     .rst_n    (hresetn),
     .test_mode(test_mode),
-    .rst      (fabric_reset_sample)
+    .rst      (fabric_reset_sample),
+    .busy     (fabric_reset_sample_busy)
   );
 
   prach_reset_sync rc_c (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .test_mode(test_mode),
-    .rst      (core_reset_core)
+    .rst      (core_reset_core),
+    .busy     ()
   );
 
   prach_reset_sync rc_s (
     .clk      (core_clk),
     .rst_n    (sample_rst_n),
     .test_mode(test_mode),
-    .rst      (sample_reset_core)
+    .rst      (sample_reset_core),
+    .busy     ()
   );
 
   prach_reset_sync rc_h (
     .clk      (core_clk),
     .rst_n    (hresetn),
     .test_mode(test_mode),
-    .rst      (fabric_reset_core)
+    .rst      (fabric_reset_core),
+    .busy     ()
   );
 
   prach_reset_sync rh_h (
     .clk      (hclk),
     .rst_n    (hresetn),
     .test_mode(test_mode),
-    .rst      (fabric_reset_fabric)
+    .rst      (fabric_reset_fabric),
+    .busy     (fabric_reset_fabric_busy)
   );
 
   prach_reset_sync rh_c (
     .clk      (hclk),
     .rst_n    (core_rst_n),
     .test_mode(test_mode),
-    .rst      (core_reset_fabric)
+    .rst      (core_reset_fabric),
+    .busy     (core_reset_fabric_busy)
   );
 
   prach_reset_sync rh_s (
     .clk      (hclk),
     .rst_n    (sample_rst_n),
     .test_mode(test_mode),
-    .rst      (sample_reset_fabric)
+    .rst      (sample_reset_fabric),
+    .busy     ()
   );
 
   // reset holds
   // a short pulse can release the fast domain's half of a crossing before
   // the slow domain's half has entered reset, so the fast half stays in
-  // reset until the slow domain's reset of the same pin has come and gone
+  // reset until the slow domain's synchronizer of the same pin has been busy
+  // and has settled. Busy rather than the synchronized reset is watched,
+  // because the latter releases for a cycle between two close pulses.
   prach_reset_hold hc_s (
-    .clk        (core_clk),
-    .rst        (sample_reset_core),
-    .watched_rst(sample_reset_sample),
-    .held_rst   (sample_reset_core_until_sample)
+    .clk         (core_clk),
+    .rst         (sample_reset_core),
+    .watched_busy(sample_reset_sample_busy),
+    .held_rst    (sample_reset_core_until_sample)
   );
 
   prach_reset_hold hc_c (
-    .clk        (core_clk),
-    .rst        (core_reset_core),
-    .watched_rst(core_reset_sample),
-    .held_rst   (core_reset_core_until_sample)
+    .clk         (core_clk),
+    .rst         (core_reset_core),
+    .watched_busy(core_reset_sample_busy),
+    .held_rst    (core_reset_core_until_sample)
   );
 
   prach_reset_hold hc_h (
-    .clk        (core_clk),
-    .rst        (fabric_reset_core),
-    .watched_rst(fabric_reset_fabric),
-    .held_rst   (fabric_reset_core_until_fabric)
+    .clk         (core_clk),
+    .rst         (fabric_reset_core),
+    .watched_busy(fabric_reset_fabric_busy),
+    .held_rst    (fabric_reset_core_until_fabric)
   );
 
   prach_reset_hold hc_f (
-    .clk        (core_clk),
-    .rst        (core_reset_core),
-    .watched_rst(core_reset_fabric),
-    .held_rst   (core_reset_core_until_fabric)
+    .clk         (core_clk),
+    .rst         (core_reset_core),
+    .watched_busy(core_reset_fabric_busy),
+    .held_rst    (core_reset_core_until_fabric)
   );
 
   prach_reset_hold hh_s (
-    .clk        (hclk),
-    .rst        (fabric_reset_fabric),
-    .watched_rst(fabric_reset_sample),
-    .held_rst   (fabric_reset_fabric_until_sample)
+    .clk         (hclk),
+    .rst         (fabric_reset_fabric),
+    .watched_busy(fabric_reset_sample_busy),
+    .held_rst    (fabric_reset_fabric_until_sample)
   );
 
   // sample domain

@@ -1,7 +1,7 @@
 module prach_reset_hold (
   input  logic clk,
   input  logic rst,
-  input  logic watched_rst,
+  input  logic watched_busy,
   output logic held_rst
 );
 
@@ -12,12 +12,12 @@ module prach_reset_hold (
   prach_sync watched_sync (
     .clk(clk),
     .rst(1'b0),
-    .d  (watched_rst),
+    .d  (watched_busy),
     .q  (seen)
   );
 
-  // the half stays in reset until the watched reset has been seen high and
-  // then low again
+  // the half stays in reset until the watched synchronizer has been seen busy
+  // and then idle again
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting <= 1'b1;

@@ -2,13 +2,15 @@ module prach_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic busy
 );
 
   logic stage1;
   logic stage2;
   logic logic_stage1;
   logic logic_stage2;
+  logic settled;
 
   // asynchronous assertion, release on the second edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -28,7 +30,19 @@ module prach_reset_sync (
     logic_stage2 <= logic_stage1;
   end
 
+  // settled rises with logic_stage2 but falls with the pin, so a second pulse
+  // that arrives while the first is still being released keeps busy high
+  // through both
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= stage1 & stage2 & logic_stage1;
+    end
+  end
+
   // the pin drives the reset directly in test mode
   assign rst = test_mode ? !rst_n : !logic_stage2;
+  assign busy = test_mode ? !rst_n : !settled;
 
 endmodule
