@@ -66,6 +66,7 @@ module prach #(
   logic [3:0]        cfg_scale;
   logic [8:0]        cfg_zone_len;
   logic [6:0]        cfg_zones;
+  logic [7:0]        cfg_n_cs;
   logic [15:0]       cfg_th_noise;
   logic [15:0]       cfg_th_det;
   logic [31:0]       cfg_det_floor;
@@ -260,6 +261,7 @@ module prach #(
     .cfg_scale        (cfg_scale),
     .cfg_zone_len     (cfg_zone_len),
     .cfg_zones        (cfg_zones),
+    .cfg_n_cs         (cfg_n_cs),
     .cfg_th_noise     (cfg_th_noise),
     .cfg_th_det       (cfg_th_det),
     .cfg_det_floor    (cfg_det_floor),
@@ -307,6 +309,7 @@ module prach #(
     .cfg_scale        (cfg_scale),
     .cfg_zone_len     (cfg_zone_len),
     .cfg_zones        (cfg_zones),
+    .cfg_n_cs         (cfg_n_cs),
     .cfg_th_noise     (cfg_th_noise),
     .cfg_th_det       (cfg_th_det),
     .cfg_det_floor    (cfg_det_floor),

@@ -9,6 +9,7 @@ module prach_admission #(
   input  logic [3:0] scale,
   input  logic [8:0] zone_len,
   input  logic [6:0] zones,
+  input  logic [7:0] n_cs,
   output logic       admissible
 );
 
@@ -22,12 +23,19 @@ module prach_admission #(
   logic [18:0] group_demand;
   logic [15:0] zone_span;
   logic [10:0] preamble_count;
+  logic [16:0] shift_span;
+  logic [16:0] zone_cover;
   logic        fields_valid;
   logic        rule_met;
 
   // field ranges
   assign zone_span = 16'(zones) * 16'(zone_len);
   assign preamble_count = 11'(zones) * 11'(roots);
+
+  // a zone holds the N_CS * 256 / 139 lags of one cyclic shift, compared
+  // here with both sides taken times 139
+  assign shift_span = {1'b0, n_cs, 8'd0};
+  assign zone_cover = 17'(zone_len) * 17'd139;
   assign fields_valid = (reps >= 3'd1) & (reps <= 3'd6)
                       & (groups != 3'd0)
                       & (roots >= 4'd1) & (roots <= 4'd8)
@@ -36,7 +44,8 @@ module prach_admission #(
                       & (zone_len >= 9'd4) & (zone_len <= 9'd256)
                       & (zones != 7'd0)
                       & (zone_span <= 16'd256)
-                      & (preamble_count <= 11'd64);
+                      & (preamble_count <= 11'd64)
+                      & (shift_span <= zone_cover);
 
   // three-group rule
   assign stream_count = 3'(streams[0]) + 3'(streams[1]) + 3'(streams[2]) + 3'(streams[3]);

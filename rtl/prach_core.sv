@@ -19,6 +19,7 @@ module prach_core #(
   input  logic [3:0]       cfg_scale,
   input  logic [8:0]       cfg_zone_len,
   input  logic [6:0]       cfg_zones,
+  input  logic [7:0]       cfg_n_cs,
   input  logic [15:0]      cfg_th_noise,
   input  logic [15:0]      cfg_th_det,
   input  logic [31:0]      cfg_det_floor,
@@ -46,6 +47,7 @@ module prach_core #(
   logic [3:0]       scale;
   logic [8:0]       zone_len;
   logic [6:0]       zones;
+  logic [7:0]       n_cs;
   logic [15:0]      th_noise;
   logic [15:0]      th_det;
   logic [31:0]      det_floor;
@@ -112,6 +114,7 @@ module prach_core #(
     .cfg_scale      (cfg_scale),
     .cfg_zone_len   (cfg_zone_len),
     .cfg_zones      (cfg_zones),
+    .cfg_n_cs       (cfg_n_cs),
     .cfg_th_noise   (cfg_th_noise),
     .cfg_th_det     (cfg_th_det),
     .cfg_det_floor  (cfg_det_floor),
@@ -125,6 +128,7 @@ module prach_core #(
     .scale          (scale),
     .zone_len       (zone_len),
     .zones          (zones),
+    .n_cs           (n_cs),
     .th_noise       (th_noise),
     .th_det         (th_det),
     .det_floor      (det_floor),
@@ -237,6 +241,7 @@ module prach_core #(
     .roots          (roots),
     .zone_len       (zone_len),
     .zones          (zones),
+    .n_cs           (n_cs),
     .th_noise       (th_noise),
     .th_det         (th_det),
     .det_floor      (det_floor),

@@ -12,6 +12,7 @@ module prach_core_control (
   input  logic [3:0]  cfg_scale,
   input  logic [8:0]  cfg_zone_len,
   input  logic [6:0]  cfg_zones,
+  input  logic [7:0]  cfg_n_cs,
   input  logic [15:0] cfg_th_noise,
   input  logic [15:0] cfg_th_det,
   input  logic [31:0] cfg_det_floor,
@@ -26,6 +27,7 @@ module prach_core_control (
   output logic [3:0]  scale,
   output logic [8:0]  zone_len,
   output logic [6:0]  zones,
+  output logic [7:0]  n_cs,
   output logic [15:0] th_noise,
   output logic [15:0] th_det,
   output logic [31:0] det_floor,
@@ -147,6 +149,7 @@ module prach_core_control (
       scale <= cfg_scale;
       zone_len <= cfg_zone_len;
       zones <= cfg_zones;
+      n_cs <= cfg_n_cs;
       th_noise <= cfg_th_noise;
       th_det <= cfg_th_det;
       det_floor <= cfg_det_floor;

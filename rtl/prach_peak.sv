@@ -6,6 +6,7 @@ module prach_peak (
   input  logic [3:0]  roots,
   input  logic [8:0]  zone_len,
   input  logic [6:0]  zones,
+  input  logic [7:0]  n_cs,
   input  logic [15:0] th_noise,
   input  logic [15:0] th_det,
   input  logic [31:0] det_floor,
@@ -50,8 +51,8 @@ module prach_peak (
   logic [8:0]  count;
   logic [8:0]  zone_step;
   logic [6:0]  zone;
-  logic [7:0]  zone_base;
   logic [7:0]  zone_base_next;
+  logic [7:0]  shift_remainder;
   logic [2:0]  root;
   logic        held_buffer;
   logic [5:0]  index;
@@ -222,11 +223,6 @@ module prach_peak (
   end
 
   // zone sequence
-  // preamble v is its root advanced by v cyclic shifts and peaks
-  // v * ZONE_LEN lags before it, so each zone starts ZONE_LEN lags below
-  // the previous one, wrapping at 256
-  assign zone_base_next = zone_base - zone_len[7:0];
-
   always_ff @(posedge peak_clk) begin
     if (state == IDLE) begin
       held_buffer <= take_buffer;
@@ -236,17 +232,38 @@ module prach_peak (
     if (state == NOISE) begin
       zone_step <= 9'd0;
       zone <= 7'd0;
-      zone_base <= FRONT_END_DELAY;
     end else if (decision) begin
       if (retire) begin
         zone_step <= 9'd0;
         zone <= (zone == zones - 7'd1) ? 7'd0 : zone + 7'd1;
-        zone_base <= zone_base_next;
         index <= index + 6'd1;
         detections <= detections + {7'd0, push_detection};
       end
     end else begin
       zone_step <= zone_step + 9'd1;
+    end
+  end
+
+  // next zone's first lag
+  // preamble v is its root advanced by v cyclic shifts and peaks
+  // v * N_CS * 256 / 139 lags before it, so zone v starts at
+  // 3 - floor((256 * v * N_CS + 38) / 139), wrapping at 256. The 38 rounds
+  // to the nearer lag less the front end's 0.22 sample. The start moves down
+  // by 256 / 139 = 1 + 117 / 139 lags in each of the first N_CS cycles of a
+  // zone, with the fraction kept in 139ths, and is ready before the idle
+  // cycles that load it, since admission keeps N_CS below ZONE_LEN.
+  always_ff @(posedge peak_clk) begin
+    if (state == NOISE) begin
+      zone_base_next <= FRONT_END_DELAY;
+      shift_remainder <= 8'd38;
+    end else if ((state == ZONE) && (zone_step < {1'b0, n_cs})) begin
+      if (shift_remainder >= 8'd22) begin
+        zone_base_next <= zone_base_next - 8'd2;
+        shift_remainder <= shift_remainder - 8'd22;
+      end else begin
+        zone_base_next <= zone_base_next - 8'd1;
+        shift_remainder <= shift_remainder + 8'd117;
+      end
     end
   end
 

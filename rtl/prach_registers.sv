@@ -28,6 +28,7 @@ module prach_registers #(
   output logic [3:0]  cfg_scale,
   output logic [8:0]  cfg_zone_len,
   output logic [6:0]  cfg_zones,
+  output logic [7:0]  cfg_n_cs,
   output logic [15:0] cfg_th_noise,
   output logic [15:0] cfg_th_det,
   output logic [31:0] cfg_det_floor,
@@ -193,6 +194,7 @@ module prach_registers #(
     .scale     (cfg_scale),
     .zone_len  (cfg_zone_len),
     .zones     (cfg_zones),
+    .n_cs      (cfg_n_cs),
     .admissible(admissible)
   );
 
@@ -334,6 +336,7 @@ module prach_registers #(
       cfg_scale <= 4'd0;
       cfg_zone_len <= 9'd32;
       cfg_zones <= 7'd8;
+      cfg_n_cs <= 8'd17;
       cfg_th_noise <= 16'h0200;
       cfg_th_det <= 16'h0a00;
       cfg_det_floor <= 32'd1;
@@ -364,6 +367,7 @@ module prach_registers #(
           AddressZone: begin
             cfg_zone_len <= hwdata[8:0];
             cfg_zones <= hwdata[22:16];
+            cfg_n_cs <= hwdata[31:24];
           end
           AddressThNoise: begin
             cfg_th_noise <= hwdata[15:0];
@@ -417,7 +421,7 @@ module prach_registers #(
       AddressStreams: hrdata[3:0] = cfg_streams;
       AddressFreq: hrdata[15:0] = cfg_freq;
       AddressScale: hrdata[3:0] = cfg_scale;
-      AddressZone: hrdata = {9'd0, cfg_zones, 7'd0, cfg_zone_len};
+      AddressZone: hrdata = {cfg_n_cs, 1'b0, cfg_zones, 7'd0, cfg_zone_len};
       AddressThNoise: hrdata[15:0] = cfg_th_noise;
       AddressThDet: hrdata[15:0] = cfg_th_det;
       AddressDetFloor: hrdata = cfg_det_floor;
