@@ -1,7 +1,7 @@
 diff --git a/rtl/prach.sv b/rtl/prach.sv
 --- a/rtl/prach.sv
 +++ b/rtl/prach.sv
-@@ -64,6 +64,7 @@
+@@ -70,6 +70,7 @@
    logic [15:0]       cfg_th_noise;
    logic [15:0]       cfg_th_det;
    logic [31:0]       cfg_det_floor;
@@ -9,7 +9,7 @@ diff --git a/rtl/prach.sv b/rtl/prach.sv
  
    logic              core_running;
    logic              sample_running;
-@@ -247,6 +248,7 @@
+@@ -265,6 +266,7 @@
      .cfg_th_noise     (cfg_th_noise),
      .cfg_th_det       (cfg_th_det),
      .cfg_det_floor    (cfg_det_floor),
@@ -17,7 +17,7 @@ diff --git a/rtl/prach.sv b/rtl/prach.sv
      .running          (core_running),
      .root_request     (root_request),
      .root_address     (root_address),
-@@ -294,6 +296,7 @@
+@@ -313,6 +315,7 @@
      .cfg_th_noise     (cfg_th_noise),
      .cfg_th_det       (cfg_th_det),
      .cfg_det_floor    (cfg_det_floor),
@@ -28,7 +28,7 @@ diff --git a/rtl/prach.sv b/rtl/prach.sv
 diff --git a/rtl/prach_core.sv b/rtl/prach_core.sv
 --- a/rtl/prach_core.sv
 +++ b/rtl/prach_core.sv
-@@ -22,6 +22,7 @@
+@@ -23,6 +23,7 @@
    input  logic [15:0]      cfg_th_noise,
    input  logic [15:0]      cfg_th_det,
    input  logic [31:0]      cfg_det_floor,
@@ -36,7 +36,7 @@ diff --git a/rtl/prach_core.sv b/rtl/prach_core.sv
    output logic             running,
    input  logic             root_request,
    input  logic [8:0]       root_address,
-@@ -41,6 +42,7 @@
+@@ -42,6 +43,7 @@
    logic [2:0]       reps;
    logic [2:0]       groups;
    logic [3:0]       roots;
@@ -44,7 +44,7 @@ diff --git a/rtl/prach_core.sv b/rtl/prach_core.sv
    logic [7:0]       cp_len;
    logic [3:0]       streams;
    logic [3:0]       scale;
-@@ -115,11 +117,13 @@
+@@ -118,11 +120,13 @@
      .cfg_th_noise   (cfg_th_noise),
      .cfg_th_det     (cfg_th_det),
      .cfg_det_floor  (cfg_det_floor),
@@ -58,18 +58,18 @@ diff --git a/rtl/prach_core.sv b/rtl/prach_core.sv
      .cp_len         (cp_len),
      .streams        (streams),
      .scale          (scale),
-@@ -235,6 +239,7 @@
+@@ -239,6 +243,7 @@
      .rst            (rst),
      .scan_en        (scan_en),
      .roots          (roots),
 +    .root_mask      (root_mask),
      .zone_len       (zone_len),
      .zones          (zones),
-     .th_noise       (th_noise),
+     .n_cs           (n_cs),
 diff --git a/rtl/prach_core_control.sv b/rtl/prach_core_control.sv
 --- a/rtl/prach_core_control.sv
 +++ b/rtl/prach_core_control.sv
-@@ -15,12 +15,14 @@
+@@ -16,12 +16,14 @@
    input  logic [15:0] cfg_th_noise,
    input  logic [15:0] cfg_th_det,
    input  logic [31:0] cfg_det_floor,
@@ -84,7 +84,7 @@ diff --git a/rtl/prach_core_control.sv b/rtl/prach_core_control.sv
    output logic [7:0]  cp_len,
    output logic [3:0]  streams,
    output logic [3:0]  scale,
-@@ -150,6 +152,7 @@
+@@ -153,6 +155,7 @@
        th_noise <= cfg_th_noise;
        th_det <= cfg_th_det;
        det_floor <= cfg_det_floor;
@@ -102,8 +102,8 @@ diff --git a/rtl/prach_peak.sv b/rtl/prach_peak.sv
 +  input  logic [7:0]  root_mask,
    input  logic [8:0]  zone_len,
    input  logic [6:0]  zones,
-   input  logic [15:0] th_noise,
-@@ -90,6 +91,7 @@
+   input  logic [7:0]  n_cs,
+@@ -91,6 +92,7 @@
    logic        product_above_floor;
    logic [41:0] product;
    logic        detect;
@@ -111,7 +111,7 @@ diff --git a/rtl/prach_peak.sv b/rtl/prach_peak.sv
  
    logic [41:0] sum_total;
    logic [41:0] sum_noise;
-@@ -326,8 +328,14 @@
+@@ -343,8 +345,14 @@
    // third stage: detection rule
    // both tests grow with the energy, so testing every lag of the zone and
    // keeping the OR gives the decision on zmax without waiting for the maximum.
@@ -130,7 +130,7 @@ diff --git a/rtl/prach_peak.sv b/rtl/prach_peak.sv
 diff --git a/rtl/prach_registers.sv b/rtl/prach_registers.sv
 --- a/rtl/prach_registers.sv
 +++ b/rtl/prach_registers.sv
-@@ -31,6 +31,7 @@
+@@ -32,6 +32,7 @@
    output logic [15:0] cfg_th_noise,
    output logic [15:0] cfg_th_det,
    output logic [31:0] cfg_det_floor,
@@ -138,7 +138,7 @@ diff --git a/rtl/prach_registers.sv b/rtl/prach_registers.sv
  
    input  logic        core_running,
    input  logic        sample_running,
-@@ -81,6 +82,8 @@
+@@ -82,6 +83,8 @@
    logic [3:0]  taken_index;
    logic        taken_mapped;
    logic        taken_word;
@@ -147,7 +147,7 @@ diff --git a/rtl/prach_registers.sv b/rtl/prach_registers.sv
  
    logic        core_running_seen;
    logic        sample_running_seen;
-@@ -107,17 +110,24 @@
+@@ -108,17 +111,24 @@
    logic        refused;
    logic        first_write;
    logic        accepted;
@@ -174,7 +174,7 @@ diff --git a/rtl/prach_registers.sv b/rtl/prach_registers.sv
        taken_word <= (hsize == 3'b010);
      end
    end
-@@ -212,6 +222,7 @@
+@@ -214,6 +224,7 @@
    assign first_write = (state == FIRST) & taken & ~rst & ~decode_error & taken_write
                       & (taken_index != AddressRootDataHi);
    assign accepted = first_write & ~refused;
@@ -182,7 +182,7 @@ diff --git a/rtl/prach_registers.sv b/rtl/prach_registers.sv
  
    // root write handshake
    assign root_start = (state == FIRST) & taken & ~rst & ~decode_error & taken_write
-@@ -337,6 +348,7 @@
+@@ -340,6 +351,7 @@
        cfg_th_noise <= 16'h0200;
        cfg_th_det <= 16'h0a00;
        cfg_det_floor <= 32'd1;
@@ -190,7 +190,7 @@ diff --git a/rtl/prach_registers.sv b/rtl/prach_registers.sv
        root_address <= 9'd0;
        root_data_low <= 32'd0;
        root_data_high <= 32'd0;
-@@ -353,7 +365,9 @@
+@@ -356,7 +368,9 @@
              cfg_cp_len <= hwdata[23:16];
            end
            AddressStreams: begin
@@ -201,7 +201,7 @@ diff --git a/rtl/prach_registers.sv b/rtl/prach_registers.sv
            end
            AddressFreq: begin
              cfg_freq <= hwdata[15:0];
-@@ -387,6 +401,9 @@
+@@ -391,6 +405,9 @@
        if (root_done & ~root_error_sample) begin
          root_data_high <= root_held_high;
        end
@@ -211,7 +211,7 @@ diff --git a/rtl/prach_registers.sv b/rtl/prach_registers.sv
      end
    end
  
-@@ -428,6 +445,9 @@
+@@ -432,6 +449,9 @@
        AddressDropped: hrdata = dropped;
        AddressLanes: hrdata[7:0] = 8'(LANES);
      endcase
