@@ -247,15 +247,15 @@ module prach_peak (
   // next zone's first lag
   // preamble v is its root advanced by v cyclic shifts and peaks
   // v * N_CS * 256 / 139 lags before it, so zone v starts at
-  // 3 - floor((256 * v * N_CS + 38) / 139), wrapping at 256. The 38 rounds
-  // to the nearer lag less the front end's 0.22 sample. The start moves down
+  // 3 - floor((256 * v * N_CS + 39) / 139), wrapping at 256. The 39 rounds
+  // to the nearer lag less the front end's 0.219 sample. The start moves down
   // by 256 / 139 = 1 + 117 / 139 lags in each of the first N_CS cycles of a
   // zone, with the fraction kept in 139ths, and is ready before the idle
   // cycles that load it, since admission keeps N_CS below ZONE_LEN.
   always_ff @(posedge peak_clk) begin
     if (state == NOISE) begin
       zone_base_next <= FRONT_END_DELAY;
-      shift_remainder <= 8'd38;
+      shift_remainder <= 8'd39;
     end else if ((state == ZONE) && (zone_step < {1'b0, n_cs})) begin
       if (shift_remainder >= 8'd22) begin
         zone_base_next <= zone_base_next - 8'd2;

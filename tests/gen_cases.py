@@ -22,9 +22,9 @@ ROOT_U = (1, 138, 2, 137, 3, 136, 4, 135)
 CHAIN_ADVANCE = 51.5
 
 # zone 0 starts at lag 3, where a preamble that arrives with the flagged sample peaks, and zone v lies
-# v * N_CS * 256 / 139 lags below it, rounded to the nearer lag less the front end's 0.22 of a sample (31/139)
+# v * N_CS * 256 / 139 lags below it, rounded to the nearer lag less the front end's 0.219 of a sample (30/139)
 ZONE_BASE = 3
-ZONE_ROUNDING = 69 - 31
+ZONE_ROUNDING = 69 - 30
 
 CIC_KERNEL = np.convolve(np.convolve(np.ones(8, np.int64), np.ones(8, np.int64)),
                          np.ones(8, np.int64))
