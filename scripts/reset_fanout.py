@@ -13,7 +13,7 @@ CLEARED = re.compile(r"DFFASRHQN\w*")
 
 def synchronizer(instance):
     name = instance.lstrip("\\")
-    match = re.match(r"(.*)\.stage[12]\b", name)
+    match = re.match(r"(.*)\.(stage[12]|settled)\b", name)
     return match.group(1) if match else None
 
 
@@ -46,12 +46,17 @@ def allowed(source, endpoint):
         return True
     prefix = synchronizer(source)
     name = sink.lstrip("\\")
-    if not prefix or not name.startswith(prefix + "."):
+    if not prefix or pin != "D":
         return False
-    # stage1 feeds stage2, and stage2 the first logic-reset flop
-    if re.match(rf"{re.escape(prefix)}\.stage2\b", name) and pin == "D":
-        return True
-    return bool(re.match(rf"{re.escape(prefix)}\.logic_stage1\b", name)) and pin == "D"
+
+    # settled feeds only the first stage of a reset hold's synchronizer
+    if source.lstrip("\\").startswith(prefix + ".settled"):
+        return bool(re.match(r"[^.]+\.watched_sync\.stage1\b", name))
+
+    # stage1 feeds stage2 and settled, and stage2 the first logic-reset flop and settled
+    if not name.startswith(prefix + "."):
+        return False
+    return bool(re.match(rf"{re.escape(prefix)}\.(stage2|logic_stage1|settled)\b", name))
 
 
 def main():
