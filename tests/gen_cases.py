@@ -433,7 +433,7 @@ def main():
         Wave("lsb", lsb_noise=True, seed=7),
         Wave("dc", dc=True),
         Wave("square", square=(160, 224), noise_rms=60.0, seed=13),
-        Wave("workload", [Preamble(0, 37, 250.0), Preamble(2, 130, 200.0), Preamble(5, 201, 300.0),
+        Wave("workload", [Preamble(0, 42, 250.0), Preamble(2, 130, 200.0), Preamble(5, 201, 300.0),
                           Preamble(7, 66, 220.0)], noise_rms=500.0, blocks=6, seed=11),
         # preamble 3 of root 25 with N_CS = 17 at zero delay, and preamble 1 with N_CS = 13 after a round trip of 8
         # decimated samples, in noise
@@ -497,8 +497,10 @@ def main():
         single("groups_r3", "single", 5, 11, reps=3, groups=1, streams=0x8, scale=5),
         single("groups_r4", "single", 5, 11, reps=4, groups=1, streams=0x1, scale=6),
         single("groups_r5", "single", 5, 11, reps=5, groups=1, streams=0x4, scale=6),
+        # one preamble on each of roots 0, 2, 5 and 7, each inside a zone, since eight zones of N_CS 17 leave lags 35
+        # to 39 uncovered
         Config("workload", "workload", reps=6, groups=1, roots=8, streams=0xF, scale=6,
-               zone_len=32, zones=8, det_floor=1000),
+               zone_len=32, zones=8, det_floor=1000, expect={"indices": [7, 21, 42, 63]}),
         Config("sustained", "workload", reps=6, groups=2, roots=8, streams=0xF, scale=6,
                zone_len=32, zones=8, det_floor=1000),
         # root 0 holds root 25, and each peak's offset in its preamble's zone is the preamble's delay
