@@ -106,17 +106,21 @@ bits   field
 
 Zone ``v`` of a root holds the root's preamble ``v``, which TS 38.211,
 section 6.3.3.1, builds as the root advanced by ``v * N_CS`` of its 139
-samples. The zone covers the lags ``(3 - v * ZONE_LEN + j) mod 256`` for
-``j = 0 .. ZONE_LEN-1``, with ZONE_LEN set to ``N_CS * 256 / 139`` rounded
-up and ``ZONES * ZONE_LEN`` at most 256. The timing advance ``j`` counts the
-preamble's arrival in decimated samples (16 input samples) after the input
-sample that carried ``smp_tuser``. Lag 3 is where a preamble that arrives
-with that sample peaks, because the front end delays the signal by 3.22
-decimated samples. A preamble ``v`` that arrives ``d`` samples after that
-sample gives ``j = d + 0.22 + v * (ZONE_LEN - N_CS * 256 / 139)``, rounded to
-the nearer lag, so the scheduler subtracts the last term (for example
-``0.69 * v`` with N_CS 17 and ZONE_LEN 32). The zone's peak is its largest
-energy, at the lowest ``j`` that holds it.
+samples. The zone covers the lags ``(B_v + j) mod 256`` for
+``j = 0 .. ZONE_LEN-1``, with ``B_v = 3 - floor((256 * v * N_CS + 39) / 139)``,
+ZONE_LEN set to ``N_CS * 256 / 139`` rounded up, and ``ZONES * ZONE_LEN`` at
+most 256. The zones and the timing advance count from the input sample that
+carried ``smp_tuser``. A preamble ``v`` that arrives ``d`` decimated samples
+(16 input samples each) after that sample, for ``d`` from 0 to
+``N_CS * 256 / 139``, is reported with the preamble index
+``root * ZONES + v`` and the timing advance ``j = d``, rounded to the nearer
+sample. Because ZONE_LEN is rounded up, the last lag of zone ``v`` can be
+the first of zone ``v - 1``. A peak on that lag is reported by both zones, as
+preamble ``v`` with timing advance ``ZONE_LEN - 1`` and as preamble ``v - 1``
+with timing advance 0, and a longer ZONE_LEN makes the zones share more lags.
+Lags outside every zone, such as 35 to 39 with eight zones at N_CS 17, are
+not searched. The zone's peak is its largest energy, at the lowest ``j``
+that holds it.
 
 Detection records leave in root order and zone order, and each occasion ends
 with exactly one end-of-occasion record. Occasions are reported in the order
@@ -144,8 +148,10 @@ address  name          access  reset       fields
 0x00C    STREAMS       RW      0xF         3:0 stream mask
 0x010    FREQ          RW      0           15:0 NCO frequency word
 0x014    SCALE         RW      0           3:0 sample shift (0 to 8)
-0x018    ZONE          RW      0x00080020  8:0 ZONE_LEN (4 to 256), 22:16 ZONES
-                                           (1 to 64)
+0x018    ZONE          RW      0x11080020  8:0 ZONE_LEN (4 to 256), 22:16 ZONES
+                                           (1 to 64), 31:24 N_CS (0 to 139,
+                                           with ``256 * N_CS`` at most
+                                           ``139 * ZONE_LEN``)
 0x01C    TH_NOISE      RW      0x0200      15:0 noise factor, 8 fraction bits
 0x020    TH_DET        RW      0x0A00      15:0 detection factor, 8 fraction bits
 0x024    DET_FLOOR     RW      1           31:0 detection floor (at least 1)

@@ -78,7 +78,11 @@ shorter than a clock period still resets the domain. Two further flip-flops
 without a reset follow them and give the synchronized reset, which asserts at
 the second or third edge after the pin falls and releases at the fourth edge
 after the pin rises. Every synchronous reset and every port's ready signal in
-the domain comes from it.
+the domain comes from it. A fifth flip-flop, ``settled``, is cleared by the
+pin with the first two and otherwise loads the AND of the first three, so it
+rises at the edge at which the synchronized reset releases but falls with the
+pin. Its inverse, ``busy``, is high while a reset of the pin is anywhere in the
+synchronizer, and only the reset holds use it.
 
 The synchronized reset changes only at a clock edge and its paths are timed
 like any other. An assertion therefore never reaches some register inputs of a
@@ -88,10 +92,12 @@ report port is the exception: ``rpt_valid`` comes from the report buffer's
 flip-flops and falls one core edge after the synchronized core reset asserts,
 so a record can still be transferred at that edge. In
 ``test_mode`` the synchronizer is bypassed and the pin drives the synchronized
-reset directly. The two asynchronous flip-flops per synchronizer are the only
-flip-flops with an asynchronous reset and the only ones outside the scan
-chains. Their outputs reach only the next flip-flop of the synchronizer. All
-other flip-flops have a synchronous reset or none.
+reset directly, and ``busy`` is the inverted pin. The asynchronously cleared
+flip-flops of the synchronizers are the only flip-flops with an asynchronous
+reset and the only ones outside the scan chains. The first two reach only the
+next flip-flops of their synchronizer, and ``settled`` reaches only the first
+stage of a reset hold's synchronizer. All other flip-flops have a synchronous
+reset or none.
 
 Nine reset synchronizers exist. They are named here by the reset and the
 receiving domain.
@@ -132,7 +138,7 @@ after a pulse shorter than the slower domain's assertion time it can also
 release before the slower one has asserted. The half in the faster domain
 would then act on the other half's state from before the reset. A reset hold
 prevents this. It keeps the faster half in reset until the slower domain's
-reset of the same pin has been seen asserted and then released, so that the
+synchronizer of the same pin has been seen busy and then settled, so that the
 faster half always leaves reset last.
 
 ==========  ==========  ========  =============================================
@@ -147,9 +153,10 @@ hold        own reset   watches   keeps in reset
 ``HH_S``    ``RH_H``    ``RS_H``  SAMPLE_RUNNING synchronizer, at 1
 ==========  ==========  ========  =============================================
 
-A hold is clocked by the domain of its own reset. The watched reset is
-synchronized by two flip-flops without a reset into ``seen``. Two flip-flops
-without a reset, ``waiting`` and ``armed``, are loaded at every edge as follows:
+A hold is clocked by the domain of its own reset. The ``busy`` output of the
+watched synchronizer is synchronized by two flip-flops without a reset into
+``seen``. Two flip-flops without a reset, ``waiting`` and ``armed``, are
+loaded at every edge as follows:
 
 * after a cycle in which the own reset is asserted, ``waiting`` is set and
   ``armed`` takes ``seen``;
@@ -161,17 +168,14 @@ without a reset, ``waiting`` and ``armed``, are loaded at every edge as follows:
 The half is in reset in every cycle in which its own reset or ``waiting`` is
 high. A long reset therefore releases the faster half at the third of its
 edges after the slower domain's synchronized reset releases, and a short pulse
-does the same, however short. In ``func`` the hclk domain is faster than the
-sample domain, and the core domain faster than both. In ``shift`` the
-synchronizers are bypassed, and the holds release at the third edge after the
-pin rises.
-
-The holds cover one pulse at a time. When a second pulse on the same pin
-comes within about three periods of the slower clock of the first, the slower
-domain's synchronized reset can release for one of its cycles between the two
-assertions. The hold then lets the faster half leave reset, and the slower
-half enters its second reset after it. A decimated sample written into a FIFO
-in that cycle leaves its pointers apart after the second reset.
+does the same, however short. Because ``busy`` rises with the pin, a second
+pulse that falls before the slower synchronizer has settled from the first
+keeps ``busy`` high, although the slower synchronized reset may release for
+one of its cycles between the two assertions. The faster half then stays in
+reset through both pulses and leaves reset after the slower half has left the
+reset of the second. In ``func`` the hclk domain is faster than the sample
+domain, and the core domain faster than both. In ``shift`` the synchronizers
+are bypassed, and the holds release at the third edge after the pin rises.
 
 Modes. ``func`` has ``scan_en = 0`` and ``test_mode = 0``. ``shift`` has
 ``scan_en = 1`` and ``test_mode = 1`` with every clock at 100 MHz. The test
@@ -520,7 +524,7 @@ mean        lags 0 to 255 read at edges ``Q + tau``; ``S_tot`` is their sum
 noise       lags 0 to 255 read at edges ``Q + 264 + tau``; ``S_n`` and
             ``N_n`` are the sum and count of lags with
             ``e * 65536 < TH_NOISE * S_tot``
-zones       zone ``v`` reads lags ``(3 - v * ZONE_LEN + j) mod 256``,
+zones       zone ``v`` reads lags ``(B_v + j) mod 256``,
             ``j = 0 .. ZONE_LEN-1``, at edges ``Z_v + j``, with
             ``Z_0 = Q + 528``
 ==========  ===============================================================
@@ -546,16 +550,24 @@ builds preamble ``v`` as the root advanced by ``v * N_CS`` of its 139 samples,
 and the robust-receiver paper, section III, equation (2), builds it the same
 way. Against the root's replica its correlation therefore peaks
 ``v * N_CS * 256 / 139`` lags before the lag of the root itself, and the
-round-trip delay moves the peak to higher lags. ZONE_LEN is
-``N_CS * 256 / 139`` rounded up. The front end delays the signal by 51.5 input
-samples against the flagged sample, which is 3.22 decimated samples.
-Decimated sample 0 is computed once input sample 15 has arrived, and the CIC
-decimator and the FIR centre it 10.5 and 56 input samples earlier. Zone 0
-therefore starts at lag 3. A preamble ``v`` that arrives ``d`` decimated
-samples after the flagged input sample peaks at offset
-``j = d + 0.22 + v * (ZONE_LEN - N_CS * 256 / 139)`` of zone ``v``. The
-rounding up keeps ``j`` at or above ``d``, so a preamble at zero delay never
-falls into the zone below.
+round-trip delay moves the peak to higher lags. The front end delays the
+signal by 51.5 input samples against the flagged sample, which is 3.22
+decimated samples. Decimated sample 0 is computed once input sample 15 has
+arrived, and the CIC decimator and the FIR centre it 10.5 and 56 input
+samples earlier. A preamble ``v`` that arrives ``d`` decimated samples after
+the flagged input sample therefore peaks at lag
+``3.22 + d - v * N_CS * 256 / 139``, and zone ``v`` starts at the lag nearest
+to that of ``d = 0``::
+
+  B_v = 3 - floor((256 * v * N_CS + 39) / 139)
+
+where ``39 / 139`` is ``0.5 - 0.219`` to the nearer 139th. The peak's offset
+``j`` in the zone is then ``d`` plus an error of -0.494 to +0.499 samples, so a
+whole delay is reported exactly. ZONE_LEN is ``N_CS * 256 / 139`` rounded up,
+so every delay from 0 to ``N_CS * 256 / 139`` lies inside the zone. N_CS is a
+field of ZONE. While a zone is read, the peak unit moves the next zone's start
+down in N_CS steps of ``256 / 139`` lags, one a cycle, with the remainder kept
+in 139ths from an initial 39, so no divider is needed.
 
 The decision for zone ``v`` is taken at edge ``C_v = Z_v + ZONE_LEN + 4``. A
 detection record is pushed into the report buffer at ``C_v``, or at the first
@@ -834,7 +846,8 @@ refused, and from the 17th cycle on it is judged on the RUNNING bits.
 The configuration is admissible when REPS is 1 to 6, GROUPS is at least 1,
 ROOTS is 1 to 8, STREAMS is not 0, SCALE is at most 8, ZONE_LEN is 4 to 256,
 ZONES is at least 1, ``ZONES * ZONE_LEN <= 256``, ``ROOTS * ZONES <= 64``
-(so that the preamble index fits in 6 bits), and the three-group rule of
+(so that the preamble index fits in 6 bits), ``256 * N_CS <= 139 * ZONE_LEN``
+(so that N_CS steps fit in the reading of a zone), and the three-group rule of
 the throughput section holds.
 
 Scan and clock gating
