@@ -151,11 +151,13 @@ in the RTL of every level, the reference model, the testbench, the
 abstract's script and the documents:
 
 * five reset holds keep the faster half of each crossing in reset until the
-  slower domain's reset of the same pin has come and gone, and the FIFOs
-  read as empty while their read sides are in reset;
-* zone ``v`` reads lags ``(3 - v * ZONE_LEN + j) mod 256``, and the timing
-  advance is ``j``, the arrival in decimated samples after the flagged
-  input sample;
+  slower domain's synchronizer of the same pin has been busy and has settled
+  again, which holds two close pulses as one, and the FIFOs read as empty
+  while their read sides are in reset;
+* zone ``v`` reads lags ``(B_v + j) mod 256`` with
+  ``B_v = 3 - floor((256 * v * N_CS + 39) / 139)``, N_CS being a new field
+  of ZONE, and the timing advance is ``j``, the arrival in decimated samples
+  after the flagged input sample;
 * the abstract leaves the corner free below M8 and draws the footprint on
   the layer OVERLAP, which ``prach_overlap.lef`` defines.
 
@@ -245,12 +247,6 @@ Known weaknesses
   and the testbench only prints a note. The 1.0 bench passed on the RTL at
   0.902 and 0.906 ns. No netlist was simulated at such a period.
 * The abstract check compares the cells' LEF geometry, not their GDS.
-* The reset holds cover one pulse at a time. Two pulses on one pin within
-  about three periods of the slower clock can release the faster half of a
-  crossing for one slow cycle between the slower domain's two resets (99 of
-  700 pulse pairs against the sample domain and 29 of 3,000 against hclk in
-  a sweep of the RTL). A decimated sample written into a FIFO in that cycle
-  leaves its pointers apart after the second reset.
 * The model's handling of a data phase that a fabric reset cuts with
   ``hready`` low was exercised by a probe, not by the bench.
 * Hold in shift mode at FF is +1.3 ps in 1.0 (H5, J2): the port

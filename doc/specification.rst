@@ -1464,8 +1464,9 @@ refused_config    AHB-Lite errors and waits, unused bits, refused writes and
 silence           all-zero input, noise of one LSB, full-scale squares under
                   the NCO, and a peak on lag 0
 multi_preamble    several preambles and zones, streams that join later or
-                  lag, FIFO discards, the report link held, and preambles 3
-                  and 1 of ZC root 25 made at the input rate, each strongest
+                  lag, FIFO discards, the report link held, and preambles of
+                  ZC root 25 made at the input rate, with N_CS 17 and 13, at
+                  delays from 0 to 31 and all zones at once, each strongest
                   in its own zone at its delay
 enable_toggle     the 16-cycle wait after a CTRL write, short ENABLE pulses,
                   and stops in mid-occasion and with a flag in the front end
@@ -1476,20 +1477,27 @@ reset_sample      sample resets in an occasion and between a flag and its
                   played from the filter state that such a reset leaves, and
                   pulses of 0.3 to 24.4 ns within 0.9 us of an occasion's
                   start, after which only the next flagged occasion is
-                  reported
+                  reported, and pairs of 1 ns pulses 1 to 3 sample periods
+                  apart at 16 positions, with no FIFO pop of an entry
+                  written before a reset
 reset_core        core resets during a job, during root writes and with a
                   flag waiting at the port, root writes taken at the edge at
                   which ``RH_C`` releases, at a phase at which the hold
                   ``HC_F`` adds a cycle to the data phase and at one at which
                   it adds none, a one-cycle core reset in ``test_mode`` at a
-                  hand-over, and pulses of 0.3 to 24.4 ns within 0.9 us of an
+                  hand-over, pulses of 0.3 to 24.4 ns within 0.9 us of an
                   occasion's start, after which only the next flagged
-                  occasion is reported, as number 0
+                  occasion is reported, as number 0, and pairs of 1 ns
+                  pulses 3 hclk periods to 3 sample periods apart at 16
+                  positions, after each of which the core stops at once when
+                  ENABLE is cleared
 reset_fabric      fabric resets while an occasion is combined and correlated,
                   transfers taken in the first cycle after them, pulses of
-                  0.3 to 24.4 ns in traffic and while stopped, and pulses of
-                  0.3 and 1 ns inside a root write, after which every zone
-                  maximum of roots 0 to 3 is that of the intended replicas
+                  0.3 to 24.4 ns in traffic and while stopped, pairs of 1 ns
+                  pulses 3 hclk periods to 3 sample periods apart at 16
+                  positions, and pulses of 0.3 and 1 ns inside a root write,
+                  after which every zone maximum of roots 0 to 3 is that of
+                  the intended replicas
 backpressure      the report link held across occasions, drops up to the
                   occasion-number wrap (occasion 1 reported, 254 dropped,
                   occasion 256 reported as 0) and past the saturation of the

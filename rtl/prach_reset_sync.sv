@@ -30,15 +30,11 @@ module prach_reset_sync (
     logic_stage2 <= logic_stage1;
   end
 
-  // settled rises with logic_stage2 but falls with the pin, so a second pulse
-  // that arrives while the first is still being released keeps busy high
-  // through both
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settled <= 1'b0;
-    end else begin
-      settled <= stage1 & stage2 & logic_stage1;
-    end
+  // settled is high when both logic stages are, so it falls as soon as a
+  // second pulse reaches logic_stage1, also in the one cycle in which
+  // logic_stage2 releases between two close pulses
+  always_ff @(posedge clk) begin
+    settled <= stage2 & logic_stage1;
   end
 
   // the pin drives the reset directly in test mode

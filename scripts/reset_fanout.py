@@ -13,7 +13,7 @@ CLEARED = re.compile(r"DFFASRHQN\w*")
 
 def synchronizer(instance):
     name = instance.lstrip("\\")
-    match = re.match(r"(.*)\.(stage[12]|settled)\b", name)
+    match = re.match(r"(.*)\.stage[12]\b", name)
     return match.group(1) if match else None
 
 
@@ -46,16 +46,9 @@ def allowed(source, endpoint):
         return True
     prefix = synchronizer(source)
     name = sink.lstrip("\\")
-    if not prefix or pin != "D":
+    if not prefix or pin != "D" or not name.startswith(prefix + "."):
         return False
-
-    # settled feeds only the first stage of a reset hold's synchronizer
-    if source.lstrip("\\").startswith(prefix + ".settled"):
-        return bool(re.match(r"[^.]+\.watched_sync\.stage1\b", name))
-
-    # stage1 feeds stage2 and settled, and stage2 the first logic-reset flop and settled
-    if not name.startswith(prefix + "."):
-        return False
+    # stage1 feeds stage2, and stage2 the first logic-reset flop and settled
     return bool(re.match(rf"{re.escape(prefix)}\.(stage2|logic_stage1|settled)\b", name))
 
 

@@ -54,28 +54,28 @@ reason = "RUNNING, ENABLE and the handshake levels, and the FIFOs' Gray pointers
 scheme = "synchroniser"
 from = ["rh_c.settled", "rh_h.settled", "rs_c.settled", "rs_h.settled", "rs_s.settled"]
 to = ["hc_c.watched_sync.stage1", "hc_f.watched_sync.stage1", "hc_h.watched_sync.stage1", "hc_s.watched_sync.stage1", "hh_s.watched_sync.stage1"]
-reason = "each reset hold watches the settled flop of the same pin's synchronizer in the slower domain through a two-flop synchronizer without a reset"
+reason = "each reset hold watches the settled flop of the same pin's synchronizer in the slower domain, high when both its logic stages are, through a two-flop synchronizer without a reset"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["rc_c.stage1", "rc_c.stage2", "rh_c.stage1", "rh_c.stage2", "rh_c.settled", "rs_c.stage1", "rs_c.stage2", "rs_c.settled"]
-reason = "the core reset is synchronized into each of the three domains, and clears the settled flop of the two synchronizers that a reset hold watches"
+to = ["rc_c.stage1", "rc_c.stage2", "rh_c.stage1", "rh_c.stage2", "rs_c.stage1", "rs_c.stage2"]
+reason = "the core reset is synchronized into each of the three domains"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["sample_rst_n"]
-to = ["rc_s.stage1", "rc_s.stage2", "rh_s.stage1", "rh_s.stage2", "rs_s.stage1", "rs_s.stage2", "rs_s.settled"]
-reason = "the sample reset is synchronized into each of the three domains, and clears the settled flop of the synchronizer that a reset hold watches"
+to = ["rc_s.stage1", "rc_s.stage2", "rh_s.stage1", "rh_s.stage2", "rs_s.stage1", "rs_s.stage2"]
+reason = "the sample reset is synchronized into each of the three domains"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["hresetn"]
-to = ["rc_h.stage1", "rc_h.stage2", "rh_h.stage1", "rh_h.stage2", "rh_h.settled", "rs_h.stage1", "rs_h.stage2", "rs_h.settled"]
-reason = "the fabric reset is synchronized into each of the three domains, and clears the settled flop of the two synchronizers that a reset hold watches"
+to = ["rc_h.stage1", "rc_h.stage2", "rh_h.stage1", "rh_h.stage2", "rs_h.stage1", "rs_h.stage2"]
+reason = "the fabric reset is synchronized into each of the three domains"
 
 [[crossing]]
 scheme = "other"
