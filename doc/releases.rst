@@ -14,8 +14,10 @@ release  level              commit       sign-off runs
 1.1      ``prach_eco``      ``87d4982``  N2 (record, ``464c79a``), F19 (release)
 1.2      ``prach_1g1``      ``727d757``  K6 (record, ``a2a2a7a``), F20 (release)
 1.3      ``prach_compact``  ``c86c775``  D2 (record, ``beaca15``), F21 (release)
-repairs  all four levels    not yet      H5 to H8 (record); J2, J4, J5
-                            released     (release bars), J3 (ECO, open)
+repairs  all four levels    not yet      first repairs: H5 to H8 (record), J2,
+                            released     J4, J5 (release bars), J3 (ECO, open);
+                                         second: U3, U5, U6 (record), U4 (ECO,
+                                         open)
 =======  =================  ===========  ==========================================
 
 Release 1.0
@@ -146,9 +148,12 @@ Four faults were found at the ports of every level, each with a failing
 case: short core or sample resets left stale FIFO entries that started a
 false occasion, a short fabric reset during a root write overwrote root 0
 word 0, preamble indices and zones did not follow TS 38.211's cyclic
-shifts, and the abstract blocked the process-monitor corner. The repairs are
-in the RTL of every level, the reference model, the testbench, the
-abstract's script and the documents:
+shifts, and the abstract blocked the process-monitor corner. Two of them
+needed a second repair: two short pulses close together still released the
+faster half of a crossing early, and the zones drifted from the cyclic
+shifts by ``0.69 * v`` lags with N_CS 17, because ZONE_LEN is rounded up.
+The repairs are in the RTL of every level, the reference model, the
+testbench, the abstract's script and the documents:
 
 * five reset holds keep the faster half of each crossing in reset until the
   slower domain's synchronizer of the same pin has been busy and has settled
@@ -170,16 +175,17 @@ lifted, the derivative keeps a fifth of M6 in reserve at global route, and
 the ECO script puts the cells of 1.0 back in place and leaves the nets where
 it joins the scan chains and their enables free for repair.
 ``runs/port_repairs.rst`` records the faults, the tests that failed before
-the repairs, and the runs.
+the repairs, and the runs, and ``runs/port_repairs_2.rst`` the second
+repairs of the close pulses and the zones.
 
-On one build of the four repaired layouts from an empty folder, the whole
-sign-off with the release bars gave SIGNOFF PASS at ``prach`` (J2),
-``prach_1g1`` (J4) and ``prach_compact`` (J5), run one level at a time. The
-ECO level's whole run (J3) passed every other check and ended SIGNOFF OPEN
-on its equivalence item, a fault of the command listed in
+On one build of the four layouts with both rounds of repairs from an empty
+folder (U2), the whole sign-off with ``--record`` gave SIGNOFF PASS at
+``prach`` (U3), ``prach_1g1`` (U5) and ``prach_compact`` (U6), run one
+level at a time. The ECO level's whole run (U4) passed every other check and
+ended SIGNOFF OPEN on its equivalence item, a fault of the command listed in
 ``signoff/pending``, for which the own equivalence check stands in. The
-repairs are therefore not released, and no ``make signoff`` of all four
-levels has been made.
+repairs are therefore not released, no run with the release bars was made
+on these layouts, and no ``make signoff`` of all four levels has been made.
 
 Known weaknesses
 ----------------
@@ -223,13 +229,14 @@ Known weaknesses
   false paths as matching no path, which the command's help says it does not
   judge with unstitched chains. The row stands in ``signoff/pending`` with a
   ``tool:`` reason, and the whole run judges the exceptions on the stitched
-  layout, where they passed (N2, F19, J3). J0 tried the early run again
-  and it still fails.
+  layout, where they passed (N2, F19, J3, U4). J0 and C13 tried the early
+  run again and it still fails.
 * The ECO level's equivalence check proves the lanes' product registers only
   with ``patience = 4`` (2,366 s into N2, 2,140 s into F19), because the
   patched synthesis maps the multipliers in another structure than the 1.0
   netlist that the layout keeps. On the repaired layout 146 of them were
-  undecided at ``patience = 4`` (H6), and 5 at 8 (P3) and at 16 (J1, J3).
+  undecided at ``patience = 4`` (H6), 5 at 8 (P3) and at 16 (J1, J3), and
+  2 at 16 on the layout of the second repairs (U4).
   The item stands in ``signoff/pending`` with a ``tool:`` reason, so the ECO
   level is not signed off, and the own check ``eco-equivalence`` proves the
   routed ECO netlist equal to the patched RTL in under two minutes.
@@ -247,10 +254,16 @@ Known weaknesses
   and the testbench only prints a note. The 1.0 bench passed on the RTL at
   0.902 and 0.906 ns. No netlist was simulated at such a period.
 * The abstract check compares the cells' LEF geometry, not their GDS.
+* The pairs of sample_rst_n pulses in the testbench passed on the RTL
+  before the second repair too, since a sample reset also clears the front
+  ends, and no test at the ports showed the early release of ``HC_H`` or
+  ``HC_F`` that the repair removed. The check that no FIFO pops an entry
+  written before a reset watches the model, since the bench may not reach
+  inside the design (``runs/port_repairs_2.rst``).
 * The model's handling of a data phase that a fabric reset cuts with
   ``hready`` low was exercised by a probe, not by the bench.
-* Hold in shift mode at FF is +1.3 ps in 1.0 (H5, J2): the port
-  ``scan_in[6]`` into the head of its chain, a lane product register.
+* Hold in shift mode at FF is +6.4 ps in 1.0 and the ECO (U3, U4), the
+  least hold slack of any level, after +1.3 ps in J2.
 * A bench run on the RTL started from all ones stops at 2 ns on the
   assertion in ``prach_energy_buffer.sv`` line 114. The sign-off runs the
   bench on the RTL from its own start and the netlists from all ones, and

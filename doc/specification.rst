@@ -78,11 +78,10 @@ shorter than a clock period still resets the domain. Two further flip-flops
 without a reset follow them and give the synchronized reset, which asserts at
 the second or third edge after the pin falls and releases at the fourth edge
 after the pin rises. Every synchronous reset and every port's ready signal in
-the domain comes from it. A fifth flip-flop, ``settled``, is cleared by the
-pin with the first two and otherwise loads the AND of the first three, so it
-rises at the edge at which the synchronized reset releases but falls with the
-pin. Its inverse, ``busy``, is high while a reset of the pin is anywhere in the
-synchronizer, and only the reset holds use it.
+the domain comes from it. A fifth flip-flop, ``settled``, without a reset,
+loads the AND of the second stage and the first logic stage, so it is high
+exactly when both logic stages are. Its inverse, ``busy``, is used by the
+reset holds alone.
 
 The synchronized reset changes only at a clock edge and its paths are timed
 like any other. An assertion therefore never reaches some register inputs of a
@@ -92,12 +91,11 @@ report port is the exception: ``rpt_valid`` comes from the report buffer's
 flip-flops and falls one core edge after the synchronized core reset asserts,
 so a record can still be transferred at that edge. In
 ``test_mode`` the synchronizer is bypassed and the pin drives the synchronized
-reset directly, and ``busy`` is the inverted pin. The asynchronously cleared
-flip-flops of the synchronizers are the only flip-flops with an asynchronous
-reset and the only ones outside the scan chains. The first two reach only the
-next flip-flops of their synchronizer, and ``settled`` reaches only the first
-stage of a reset hold's synchronizer. All other flip-flops have a synchronous
-reset or none.
+reset directly, and ``busy`` is the inverted pin. The two asynchronous
+flip-flops per synchronizer are the only flip-flops with an asynchronous reset
+and the only ones outside the scan chains. The first reaches only the second,
+and the second only the first logic stage and ``settled``. All other
+flip-flops have a synchronous reset or none.
 
 Nine reset synchronizers exist. They are named here by the reset and the
 receiving domain.
@@ -168,13 +166,14 @@ loaded at every edge as follows:
 The half is in reset in every cycle in which its own reset or ``waiting`` is
 high. A long reset therefore releases the faster half at the third of its
 edges after the slower domain's synchronized reset releases, and a short pulse
-does the same, however short. Because ``busy`` rises with the pin, a second
-pulse that falls before the slower synchronizer has settled from the first
-keeps ``busy`` high, although the slower synchronized reset may release for
-one of its cycles between the two assertions. The faster half then stays in
-reset through both pulses and leaves reset after the slower half has left the
-reset of the second. In ``func`` the hclk domain is faster than the sample
-domain, and the core domain faster than both. In ``shift`` the synchronizers
+does the same, however short. A second pulse that clears the slower
+synchronizer's second stage before the edge at which its synchronized reset
+releases keeps ``busy`` high through both pulses, even where that reset
+releases for one cycle between its two assertions. The faster half stays in
+reset through both and leaves reset after the slower half has left the reset
+of the second. A later second pulse finds the slower half out of reset, and
+the hold treats it as a pulse of its own. In ``func`` the hclk domain is
+faster than the sample domain, and the core domain faster than both. In ``shift`` the synchronizers
 are bypassed, and the holds release at the third edge after the pin rises.
 
 Modes. ``func`` has ``scan_en = 0`` and ``test_mode = 0``. ``shift`` has

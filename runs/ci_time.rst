@@ -1,4 +1,4 @@
-CI time (C0 to C12, T1, T2, T3)
+CI time (C0 to C13, T1, T2, T3)
 ===============================
 
 Every CI run started ``.ci/run`` (or ``make ci``) on a clean clone with an empty
@@ -407,15 +407,26 @@ kills. The ECO level's early run still ends ``open: exceptions`` on its
 pending row. The times were taken on a loaded machine and are not
 comparable with C10's.
 
+C13: CI of the second port repairs
+----------------------------------
+
+C13 ran ``.ci/run`` on a clean clone of ``f25bf88`` with an empty HOME,
+pinned to 8 cores (``taskset -c 7-14``), beside the ECO level's whole
+sign-off U4 on 8 jobs, with a load of 3.1 at the start and 8.8 at the end.
+It passed 15 of 15 steps in 1,186 s. The function checks of level
+``prach`` took 1,075 s on 4 cores, the three early sign-offs 407, 412 and
+422 s, and the ECO and grade function checks 265 and 267 s.
+
 Open
 ----
 
 * The early sign-off of E12 (``runs/placement_12.rst``) took 1,719 s with 4
   jobs, against 966 s in C0. The reason for the difference was not looked
   into.
-* CI is over its aim of 20 minutes (C10, 1,769 s on 8 cores; C12, 1,826 s
-  on 4 cores beside a sign-off); the three early sign-offs and the mutants
-  set the time.
+* CI was over its aim of 20 minutes in C10 (1,769 s on 8 cores) and C12
+  (1,826 s on 4 cores beside a sign-off), and under it in C13 (1,186 s on
+  8 cores beside a sign-off). The mutants and the three early sign-offs set
+  the time.
 * Whether the function checks keep to their job count inside the simulator
   builds was not looked at. Single-core probes ran on other cores during
   C0's early sign-off.

@@ -782,6 +782,83 @@ macros over the core.
      - 0
      - 0
      - 59,582 placed cells, die 29,971 um2
+   * - U0
+     - ``c518014``
+     - the four levels built with the first form of the hold fix and the
+       zones on the cyclic shifts (``settled`` cleared by the pin)
+     - +28.8 ps (flow, 1.0)
+     - 0
+     - +10.1 ps func (flow)
+     - 0
+     - 
+     - 1.0 synthesis 55,124 cells
+   * - U1
+     - ``1696972``
+     - 1.0: whole sign-off on U0, stopped after crossings failed on the
+       cleared ``settled`` flip-flops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - U2
+     - ``f25bf88``
+     - the four levels built in 13 min 2 s with ``settled`` as a plain
+       flip-flop; own checks of every level passed
+     - +15.4 ps (flow, 1.0)
+     - 0
+     - +10.8 ps func (flow)
+     - 0
+     - 
+     - 1.0 synthesis 55,050 cells
+   * - U3
+     - ``f25bf88``
+     - 1.0: whole sign-off with ``--record``, SIGNOFF PASS (28 passed)
+     - +22.8 ps
+     - 0
+     - +10.3 ps func, +6.4 ps shift
+     - 0
+     - 0
+     - 59,810 placed cells, 53.23% at the floorplan
+   * - U4
+     - ``f25bf88``
+     - ECO: whole sign-off with ``--record``, SIGNOFF OPEN (29 passed,
+       equivalence open on 2 lane product registers)
+     - +22.7 ps
+     - 0
+     - +7.7 ps func, +6.4 ps shift
+     - 0
+     - 0
+     - 59,963 placed cells, 153 added
+   * - U5
+     - ``f25bf88``
+     - grade: whole sign-off with ``--record``, SIGNOFF PASS (30 passed)
+     - +35.2 ps at 0.909 ns
+     - 0
+     - +9.4 ps func, +9.4 ps shift
+     - 0
+     - 0
+     - 60,589 placed cells
+   * - U6
+     - ``f25bf88``
+     - derivative: whole sign-off with ``--record``, SIGNOFF PASS (30
+       passed)
+     - +40.7 ps
+     - 0
+     - +9.2 ps func, +9.2 ps shift
+     - 0
+     - 0
+     - 59,847 placed cells, die 29,971 um2
+   * - C13
+     - ``f25bf88``
+     - CI on a clean clone, 8 cores: 15 steps passed in 1,186 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -826,5 +903,7 @@ Records
   closed layout's worst paths.
 * ``runs/port_repairs.rst``: H0 to H8, P1 to P3 and J0 to J5, the port
   repairs at every level and their sign-off runs.
+* ``runs/port_repairs_2.rst``: U0 to U6 and C13, the second repairs of
+  close reset pulses and of the zones, and their sign-off runs.
 * ``runs/release_21.rst``: F21, the release run of release 1.3, with the
   derivative against 1.1.
